@@ -359,5 +359,9 @@ and delays in each channel, and prints ``FIGURE throughput_pct N``: the lowest o
 of the samples accepted a cycle as a percentage of eight, from each channel's first to its last
 beat. It must be 100.
 
-**Drain bound.** With ``edge_tready`` high, the set end of a record set leaves the edge stream
-at most 256 cycles after the last beat of the set's last record is accepted.
+**Drain bound.** In the sustained workload, with ``edge_tready`` high, the set end of a
+record set leaves the edge stream at most 256 cycles after the last beat of the set's last
+record is accepted. The bound holds because the offered crossings never exceed what the lanes
+refine, so nothing waits in the channel. Under bursts of crossings the set end also waits for
+the backlog, which takes four cycles for each waiting edge of a channel divided by ``LANES``,
+so the bound does not apply there.
