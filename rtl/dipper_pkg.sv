@@ -3,7 +3,7 @@
 package dipper_pkg;
 
   // sizing
-  localparam int LANES = 2;
+  localparam int LANES = 3;
   localparam int CHANNELS = 4;
 
   // samples and beats
@@ -33,8 +33,9 @@ package dipper_pkg;
   localparam int LANE_INPUT_DEPTH = 2;
 
   // formatter entries, one for each candidate between dispatch and its record
-  localparam int FORMAT_ENTRIES = 32;
-  localparam int TAG_BITS = 5;
+  // Three lanes keep up to 49 edges in flight between dispatch and the formatter.
+  localparam int FORMAT_ENTRIES = (LANES > 2) ? 64 : 32;
+  localparam int TAG_BITS = $clog2(FORMAT_ENTRIES);
 
   // times at the top: sample index and fraction
   localparam int INDEX_BITS = 32;
