@@ -82,9 +82,10 @@ Bits       Field       Meaning
 63         set end     0 in every record
 =========  ==========  ===================================================================
 
-Bits 43:0 form the edge's 44-bit time. Before the delay the time is 4,096 k + t with k the
-sample index and 0 <= t <= 4,095, as :doc:`specification` defines. The delay is added as a
-44-bit unsigned sum. The fixed-point rules that give fraction, slope and clamped are in
+The edge's 44-bit time is index x 4,096 + fraction. Before the delay it is 4,096 k + t, with
+k the sample index of the crossing's first sample and 0 <= t <= 4,095, as
+:doc:`specification` defines. The delay is added to the time as a 44-bit unsigned sum, and the
+sum is split back into index and fraction. The fixed-point rules that give fraction, slope and clamped are in
 :doc:`specification`, section Lane arithmetic.
 
 Register port
@@ -99,6 +100,10 @@ edge of ``reg_clk`` and outputs change on it.
    while ``reg_ack`` is high.
 3. You lower ``reg_req``, and the block then lowers ``reg_ack``.
 4. You may raise ``reg_req`` again once ``reg_ack`` is low.
+
+``reg_ack`` is low from the third rising edge of ``reg_clk`` after ``reg_rst_n`` falls, and
+``rec*_tready`` and ``edge_tvalid`` are low from the fourth rising edge of ``clk`` after
+``rst_n`` falls, until the reset has ended.
 
 An access takes a few ``reg_clk`` cycles for the crossing, plus the time of a channel access
 over its link. A coefficient write may take about 45 core cycles more. There is no time-out.
@@ -188,9 +193,11 @@ Port                   Dir   Use
 =====================  ====  =================================================================
 
 The partition's edge stream carries edge records as at the top but with channel 0 and no
-delay, progress marks with the 44-bit bound in bits 43:0 and zeros above, and record ends with
-zero data. It follows the AXI4-Stream rules. While ``rst_n`` is low, ``rec_tready``,
-``edge_tvalid`` and ``cfg_rvalid`` are low.
+delay, progress marks and record ends. A progress mark holds its bound as a plain 44-bit time
+(4,096 k + t, not split into index and fraction) in bits 43:0, with zeros above. A record end
+has zero data. The stream follows the AXI4-Stream rules. ``rec_tready``, ``edge_tvalid`` and
+``cfg_rvalid`` are low from the first rising edge of ``clk`` at which ``rst_n`` is low until
+the reset has ended.
 
 Configuration link
 ~~~~~~~~~~~~~~~~~~

@@ -1,10 +1,10 @@
-// Integrated clock gate cell model for the project's own simulations
+// Clock gate cell for unit tests
 
 module ICGx2_ASAP7_75t_L (
-  input  logic CLK,
+  output logic GCLK,
   input  logic ENA,
   input  logic SE,
-  output logic GCLK
+  input  logic CLK
 );
 
   logic enable_latched;
