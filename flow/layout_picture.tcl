@@ -18,7 +18,8 @@ read_def $def_file
 
 # draw cells and macros without the supply straps
 file delete $image_file
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image_file
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $image_file
 if {![file exists $image_file]} {
     error "picture: no image written"
 }
