@@ -1,7 +1,7 @@
 # Synthesis script
 
 # take the words that tools.mk passes
-lassign $argv top out_dir sdc macro_list threads keep_modules
+lassign $argv top out_dir sdc macro_list threads black_boxes
 set rtl_files [lrange $argv 6 end]
 set platform $env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -28,6 +28,15 @@ foreach row $rows {
     lappend macro_lefs $lef
 }
 
+# Read each hardened block's slow timing view, given as MODULE=LIBERTY. The block stays an
+# instance, so the netlist holds this level's own cells alone.
+set box_modules {}
+foreach box $black_boxes {
+    lassign [split $box =] module lib
+    read_liberty $lib
+    lappend box_modules $module
+}
+
 # read the layout views for wire estimates
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -45,11 +54,9 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# keep the partition as a module of its own at the top
-foreach module $keep_modules {
-    set_keep_hierarchy -ports $module
+foreach module $box_modules {
+    read_rtl -blackbox $module
 }
-
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 

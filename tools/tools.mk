@@ -3,7 +3,7 @@
 SYNTH_THREADS ?= 8
 PNR_THREADS ?= 8
 
-# $(call synthesize,TOP,OUT_DIR,SDC,KEPT_MODULES,RTL_FILES)
+# $(call synthesize,TOP,OUT_DIR,SDC,BLACK_BOXES,RTL_FILES), each black box as MODULE=SLOW_LIBERTY
 synthesize = SIGNOFF_MODE=layout gatesyn tools/synth.tcl $(1) $(2) $(3) $(MACRO_LIST) $(SYNTH_THREADS) "$(4)" $(5) 2>&1 | tee $(2)/synth.log
 
 # $(call layout_stage,SCRIPT,LOG)
