@@ -317,6 +317,34 @@ A full queue stops the merge, which fills the channel buffers at the top, drops 
 partition's ``edge_tready``, fills the formatter, stops dispatch, fills the candidate queue and
 drops ``rec_tready``. No record or candidate is ever dropped.
 
+Scan and clock gating
+---------------------
+
+Every register of the core is a scan register, swapped in after the floorplan and stitched by
+location after the first global placement: four chains in each partition (``scan_in[3:0]`` to
+``scan_out[3:0]``) and four at the top (``scan_in[19:16]`` to ``scan_out[19:16]``), with the
+partitions' chains passed through the top's ports 4C to 4C+3. The first stages of the reset and
+clock-domain synchronizers are left out of the chains, and a chain never changes clock without a
+lockup element. Wide registers that are idle most of the time (the lanes' ring stages and input
+buffers, coefficient staging) are clock-gated by integrated clock-gating cells behind
+``dipper_clock_gate``, whose test enable is ``scan_en``.
+
+Physical plan
+-------------
+
+:doc:`floorplan` derives the sizes. The partition's outline follows from its expected placed
+area, (1.3 x first-synthesis cell area + macro area) / 0.63, which at three lanes gives a
+197.1 um square. Its record store banks stand in columns near the south edge, close to the
+window fetch and the ports, and the three coefficient memories along the north edge, one beside
+each lane. Every partition port is on the south edge. The partition routes on M1 to M6 and
+takes its supply on M6 straps over its whole area.
+
+The top is an L, with the memory controller in the southeast notch, a quarter of the bounding
+box. Chan0, chan1 and chan2 stand in a row on the north arm and chan3 in the west arm beside the
+top logic, with channels of at most 12 um between partitions. The top routes signals on M1 to
+M7 and carries power on an M8/M9 mesh fed by bumps on a 40 um pitch for each rail. The static
+drop limit of 3% a rail is shared as 0.5% in the partition and 2.5% at the top.
+
 Resets
 ------
 
