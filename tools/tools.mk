@@ -8,3 +8,18 @@ synthesize = SIGNOFF_MODE=layout gatesyn tools/synth.tcl $(1) $(2) $(3) $(MACRO_
 
 # $(call layout_stage,SCRIPT,LOG)
 layout_stage = laypnr -no_splash -threads $(PNR_THREADS) -exit $(1) 2>&1 | tee $(2)
+
+# extra options and steps of the layout tool, read by the stages after placement
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
+EQ_THREADS ?= 4
+SIM_THREADS ?= 2
+
+# $(call equivalence,TOP,ODB,WORK_DIR,BLACK_BOXES,CLOCKS,SCAN_ENABLE,SCAN_OUT,SOURCES)
+equivalence = mkdir -p $(3) && tools/equivalence.sh --top $(1) --odb $(2) --work $(3) \
+    $(addprefix --blackbox ,$(4)) $(addprefix --clock ,$(5)) \
+    $(if $(6),--scan-enable $(6)) $(if $(7),--scan-out $(7)) \
+    --threads $(EQ_THREADS) -- $(8) 2>&1 | tee $(3).log
+
+# $(call simulate,FILE_LIST,TOP,SEED,LOG)
+simulate = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) 2>&1 | tee $(4)
