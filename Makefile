@@ -27,6 +27,12 @@ macros: $(MACRO_LIST)
 $(MACRO_LIST): scripts/macro_list.tcl
 	tclsh scripts/macro_list.tcl build $(BUILD)/macros
 
+# partition's layout folder and the views that the top reads
+CHANNEL := $(BUILD)/dipper_channel
+VIEWS := $(CHANNEL)/views
+CHANNEL_VIEWS := $(VIEWS)/dipper_channel.lef $(VIEWS)/dipper_channel_slow.lib \
+                 $(VIEWS)/dipper_channel_typical.lib $(VIEWS)/dipper_channel_fast.lib
+
 # synthesis
 synth: synth-channel synth-top
 synth-channel: $(BUILD)/dipper_channel/synth/dipper_channel.v
@@ -38,15 +44,18 @@ $(BUILD)/dipper_channel/synth/dipper_channel.v: $(CHANNEL_RTL) constraints/dippe
 	$(call synthesize,dipper_channel,$(@D),constraints/dipper_channel.sdc,,$(CHANNEL_RTL))
 	tclsh scripts/macro_list.tcl check $(MACRO_LIST) $@
 
-$(BUILD)/dipper_siel/synth/dipper_siel.v: $(TOP_RTL) constraints/dipper_siel.sdc tools/synth.tcl $(MACRO_LIST)
+# The top keeps the partition as a black box timed by its placed slow view, so its netlist
+# holds the top's own cells alone.
+$(BUILD)/dipper_siel/synth/dipper_siel.v: $(TOP_RTL) constraints/dipper_siel.sdc tools/synth.tcl $(MACRO_LIST) $(VIEWS)/dipper_channel_slow.lib
 	@test -n "$(TOP_RTL)" || { echo "no RTL files for dipper_siel"; exit 1; }
 	mkdir -p $(@D)
-	$(call synthesize,dipper_siel,$(@D),constraints/dipper_siel.sdc,dipper_channel,$(TOP_RTL))
+	$(call synthesize,dipper_siel,$(@D),constraints/dipper_siel.sdc,dipper_channel=$(VIEWS)/dipper_channel_slow.lib,$(TOP_RTL))
 	tclsh scripts/macro_list.tcl check $(MACRO_LIST) $@
+	tclsh flow/cell_counts.tcl -boxes dipper_channel $@ | tee $(@D)/cell_counts.txt
 
 # cell counts of both levels
 counts: $(BUILD)/dipper_channel/synth/dipper_channel.v $(BUILD)/dipper_siel/synth/dipper_siel.v
-	tclsh flow/cell_counts.tcl $^
+	tclsh flow/cell_counts.tcl -boxes dipper_channel $^
 
 # macro checks
 check-macros: $(BUILD)/dipper_channel/synth/dipper_channel.v $(BUILD)/dipper_siel/synth/dipper_siel.v
@@ -58,7 +67,6 @@ test-macro-list: $(MACRO_LIST)
 	@echo "macro list check refused tests/cases/withdrawn_macro.v as it should"
 
 # partition layout: each stage starts from the database of the one before
-CHANNEL := $(BUILD)/dipper_channel
 CHANNEL_STAGES := 1_floorplan 2_scan_swap 3_grid 4_global_place 5_detail_place
 CHANNEL_ENV := FLOW_DESIGN=dipper_channel FLOW_OUT=$(CHANNEL) MACRO_LIST=$(MACRO_LIST) \
                FLOW_NETLIST=$(CHANNEL)/synth/dipper_channel.v SIGNOFF_MODE=layout
@@ -110,5 +118,124 @@ flow-ci: test-macro-list test-check-floorplan channel-place check-floorplan earl
 early-channel: $(CHANNEL)/5_detail_place.def
 	signoff run signoff/dipper_channel.toml --early $<
 
-early-top: $(BUILD)/dipper_siel/synth/dipper_siel.v
+# ---------------------------------------------------------------------------
+# Partition views
+# ---------------------------------------------------------------------------
+
+# Write each corner's timing model in a session of its own, and the abstract with the slow one.
+VIEW_ENV := $(CHANNEL_ENV) VIEW_STAGE=5_detail_place
+VIEW_INPUTS := $(CHANNEL)/5_detail_place.odb flow/block_views.tcl flow/setup.tcl constraints/dipper_channel.sdc
+
+.PHONY: channel-views
+channel-views: $(CHANNEL_VIEWS)
+
+$(VIEWS)/dipper_channel_slow.lib $(VIEWS)/dipper_channel.lef &: $(VIEW_INPUTS)
+	mkdir -p $(VIEWS)
+	$(VIEW_ENV) FLOW_CORNER=SS $(call layout_stage,flow/block_views.tcl,$(VIEWS)/slow.log)
+
+$(VIEWS)/dipper_channel_typical.lib: $(VIEW_INPUTS)
+	mkdir -p $(VIEWS)
+	$(VIEW_ENV) FLOW_CORNER=TT $(call layout_stage,flow/block_views.tcl,$(VIEWS)/typical.log)
+
+$(VIEWS)/dipper_channel_fast.lib: $(VIEW_INPUTS)
+	mkdir -p $(VIEWS)
+	$(VIEW_ENV) FLOW_CORNER=FF $(call layout_stage,flow/block_views.tcl,$(VIEWS)/fast.log)
+
+# ---------------------------------------------------------------------------
+# Top layout
+# ---------------------------------------------------------------------------
+
+# The top is placed in mode func. Its scan enable must reach the partitions' views, whose
+# scan enable trees take about 430 ps, and it switches only at the 10 ns shift clock, so the
+# layout mode's single-cycle scan enable paths would steer placement for nothing. Shift paths
+# are reported on their own.
+TOP := $(BUILD)/dipper_siel
+TOP_ENV := FLOW_DESIGN=dipper_siel FLOW_OUT=$(TOP) MACRO_LIST=$(MACRO_LIST) \
+           FLOW_NETLIST=$(TOP)/synth/dipper_siel.v SIGNOFF_MODE=func
+
+.PHONY: flow-ci-top top-floorplan top-place top-report top-report-shift top-picture \
+        check-floorplan-top test-check-floorplan-top
+
+top-floorplan: $(TOP)/1_floorplan.odb
+top-place: $(TOP)/5_detail_place.odb $(TOP)/reports/shift/place_summary.txt $(TOP)/dipper_siel_placed.png
+
+$(TOP)/1_floorplan.odb: $(TOP)/synth/dipper_siel.v $(VIEWS)/dipper_channel.lef $(VIEWS)/dipper_channel_slow.lib \
+                        flow/top_floorplan.tcl flow/setup.tcl flow/dipper_siel.cfg.tcl
+	$(TOP_ENV) $(call layout_stage,flow/top_floorplan.tcl,$(TOP)/1_floorplan.log)
+
+$(TOP)/2_scan_swap.odb: $(TOP)/1_floorplan.odb flow/scan_swap.tcl
+	$(TOP_ENV) $(call layout_stage,flow/scan_swap.tcl,$(TOP)/2_scan_swap.log)
+
+$(TOP)/3_grid.odb: $(TOP)/2_scan_swap.odb flow/top_grid.tcl
+	$(TOP_ENV) $(call layout_stage,flow/top_grid.tcl,$(TOP)/3_grid.log)
+
+$(TOP)/4_global_place.odb: $(TOP)/3_grid.odb flow/global_place.tcl flow/scan_stitch.tcl flow/place_anchors.tcl
+	$(TOP_ENV) $(call layout_stage,flow/global_place.tcl,$(TOP)/4_global_place.log)
+
+$(TOP)/5_detail_place.odb: $(TOP)/4_global_place.odb flow/detail_place.tcl flow/report_place.tcl
+	$(TOP_ENV) $(call layout_stage,flow/detail_place.tcl,$(TOP)/5_detail_place.log)
+
+# placed timing again in func mode, and in shift mode into a folder of its own
+top-report: $(TOP)/5_detail_place.odb
+	$(TOP_ENV) $(call layout_stage,flow/report_place.tcl,$(TOP)/report_place.log)
+
+$(TOP)/reports/shift/place_summary.txt: $(TOP)/5_detail_place.odb flow/report_place.tcl
+	$(TOP_ENV) SIGNOFF_MODE=shift FLOW_REPORT_DIR=$(@D) $(call layout_stage,flow/report_place.tcl,$(TOP)/report_place_shift.log)
+top-report-shift: $(TOP)/reports/shift/place_summary.txt
+
+# picture of the placed top
+$(TOP)/dipper_siel_placed.png: $(TOP)/5_detail_place.odb flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/5_detail_place.def PICTURE_FILE=$@ PICTURE_LEF=$(VIEWS)/dipper_channel.lef \
+	    openroad -no_splash -exit flow/layout_picture.tcl 2>&1 | tail -5
+top-picture: $(TOP)/dipper_siel_placed.png
+
+# floorplan and scan targets on the placed top, and a faulty top that the check must refuse
+check-floorplan-top: $(TOP)/5_detail_place.def $(VIEWS)/dipper_channel.lef
+	tclsh scripts/check_floorplan.tcl dipper_siel $(TOP)/5_detail_place.def
+
+test-check-floorplan-top: $(MACRO_LIST) $(VIEWS)/dipper_channel.lef
+	mkdir -p $(BUILD)/flow-scratch
+	! tclsh scripts/check_floorplan.tcl dipper_siel tests/cases/bad_top_floorplan.def 2>&1 | tee $(BUILD)/flow-scratch/check_floorplan_top_test.log
+	grep -q "13 checks failed" $(BUILD)/flow-scratch/check_floorplan_top_test.log
+	grep -q "no lockup latch" $(BUILD)/flow-scratch/check_floorplan_top_test.log
+	@echo "floorplan check refused tests/cases/bad_top_floorplan.def as it should"
+
+# constraints and taps of the placed top
+early-top: $(TOP)/5_detail_place.def $(CHANNEL_VIEWS)
 	signoff run signoff/dipper_siel.toml --early $<
+
+# what CI runs on the top after the partition, as far as placement
+flow-ci-top: flow-ci channel-views top-place test-check-floorplan-top check-floorplan-top early-top
+
+# ---------------------------------------------------------------------------
+# Verification: equivalence and unit tests
+# ---------------------------------------------------------------------------
+
+.PHONY: equivalence-channel unit-tests
+
+# clock ports and macros of a design description
+design_clocks = $(shell python3 -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' designs/$(1).json 2>/dev/null)
+design_macros = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' designs/$(1).json 2>/dev/null)
+
+# placed partition against its RTL, with scan_en held low and scan_out left out
+EQ_CHANNEL_ODB := $(BUILD)/dipper_channel/5_detail_place.odb
+equivalence-channel: $(EQ_CHANNEL_ODB)
+	@test -n "$(CHANNEL_RTL)" || { echo "no RTL files for dipper_channel"; exit 1; }
+	$(call equivalence,dipper_channel,$(EQ_CHANNEL_ODB),$(BUILD)/equivalence/dipper_channel,$(call design_macros,dipper_channel),$(call design_clocks,dipper_channel),scan_en,scan_out,-y models $(CHANNEL_RTL))
+
+# Each unit test as NAME:FIGURE:BOUND. A test passes when it prints PASS and its figure is
+# no higher than the bound.
+UNIT_SEED ?= 1
+UNIT_TESTS ?= dipper_lane_test:pass_cycles:10 dipper_fetch_test:fetch_cycles:5
+unit_word = $(word $(2),$(subst :, ,$(filter $(1):%,$(UNIT_TESTS))))
+
+unit-tests: $(foreach test,$(UNIT_TESTS),unit-$(firstword $(subst :, ,$(test))))
+
+unit-%: tests/unit/%.f
+	mkdir -p $(BUILD)/unit
+	$(call simulate,$<,$*,$(UNIT_SEED),$(BUILD)/unit/$*.log)
+	awk -v test=$* -v figure=$(call unit_word,$*,2) -v bound=$(call unit_word,$*,3) \
+	    '$$1 == "FIGURE" && $$2 == figure { value = $$3 } $$0 == "PASS" { passed++ } $$0 == "FAIL" { failed++ } \
+	    END { ok = value ~ /^[0-9]+$$/ && bound ~ /^[0-9]+$$/ && value + 0 <= bound + 0 && passed == 1 && !failed; \
+	    printf "unit: %s %s %s, bound %s, %s\n", test, figure, value == "" ? "missing" : value, bound, ok ? "PASS" : "FAIL"; exit !ok }' \
+	    $(BUILD)/unit/$*.log

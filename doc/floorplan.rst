@@ -3,9 +3,11 @@ Floorplan
 
 The channel partition is a square block of 197.1 x 197.1 um, placed four times at the top
 in the same orientation (R0). Its memories sit on its edges with their pins facing the
-logic that uses them, and all its ports are on the south edge. The top is an L of about
-641 x 430 um, with the memory controller in the southeast notch. This page gives the sizes
-and how you derive them. The settings live in ``flow/dipper_channel.cfg.tcl``.
+logic that uses them, and all its ports are on the south edge. The top is an L of
+627.588 x 426.06 um whose southeast quarter is cut away for the acquisition-memory
+controller. This page gives the sizes and how you derive them, and the trial placements
+that confirmed them. The settings live in ``flow/dipper_channel.cfg.tcl`` and
+``flow/dipper_siel.cfg.tcl``.
 
 Partition outline
 -----------------
@@ -100,21 +102,245 @@ Worst hold slack                                +5.7 ps
 Utilization reads a few points below 63% at this stage, because the tree and repair are
 not in yet. ``make check-floorplan`` holds a placed database to a band of 58% to 66%.
 
+Partition views
+---------------
+
+The top reads the partition as a black box through views written from the placed partition
+(``make channel-views``, into ``build/dipper_channel/views/``).
+
+=================================  ============================================================
+File                               Contents
+=================================  ============================================================
+``dipper_channel.lef``             abstract with the signal pins on M5 at the south edge, the
+                                   supply pins on the M6 straps and M1 to M6 blocked throughout
+``dipper_channel_slow.lib``        timing model at SS, 0.63 V, 100 C
+``dipper_channel_typical.lib``     timing model at TT
+``dipper_channel_fast.lib``        timing model at FF
+=================================  ============================================================
+
+Each timing model is written in a session that holds its corner alone, because a session
+with several corners gives every model the slow clock-to-output. The constraints are read
+without ``set_driving_cell``, because a model counts the driving cell into every arc. The
+models are written in mode ``layout``, so that the scan arcs are in them.
+
+The views are placement estimates, and each file says so on its first line. The partition
+has no clock tree yet, so its models have no clock latency, a clock pin of about 2 pF, and a
+minimum pulse width of about 1.8 ns at the slow corner. Setup times at the pins are up to
+270 ps for the configuration link and 430 ps for ``scan_en``. The slow model's minimum
+period of 730 ps is the partition's own -16 ps. You must write the views again once the
+partition has its tree and routes.
+
 Top outline
 -----------
 
-The top places three partitions in a row on its north arm and the fourth in its west arm
-beside the top logic, with channels of at most 12 um between partitions. With partitions
-of width w (197.1 um):
+The top places three partitions in a row on its north arm, chan0 to chan2 from west to
+east, and chan3 in its west arm below chan0. The top logic fills the rest of the west arm,
+west of chan3. All four partitions face south, so the north arm's pins look into a corridor
+above chan3 and a strip above the notch, and chan3's pins look into a strip along the south
+edge.
 
-* The width is about 3w + 50 um, which is 641 um: three partitions, two channels and the
-  margins.
-* The height is about 2w + 35 um, which is 430 um: the north arm and the west arm, each a
-  partition high, with a channel and margins.
-* The notch is half the width and half the height, about 320 x 215 um.
-* The west arm keeps about 0.5w (111 um) beside chan3 for the top logic.
+The sizes follow from the partition, the channels and three strips, as below. A partition
+stands on a 0.432 um grid in x, the least multiple of the site (0.054 um) and of the M5
+track pitch (0.048 um), so that its M5 pins fall on the top's tracks. In y it stands on the
+0.27 um row grid.
 
-The top logic needs about 15,200 um2 at 63% utilization (5,623 um2 of cells from the first
-synthesis, times 1.3, plus 2,247 um2 for the eight 128x64 register files). The strip beside
-chan3 offers about 111 x 215 um (23,900 um2), so it fits with room for the stream slices
-that the far partitions need.
+============================================  ===========================================
+Quantity                                      Value (um)
+============================================  ===========================================
+Partition width w                             197.1
+Core margin m                                 1.08
+Pitch of the north row, w + 12 on the grid    209.088 (484 x 0.432)
+Channel between north partitions              11.988
+West channel for the register port            10, so chan0 stands at 11.232
+Die width W = 11.232 + 2 x 209.088 + w + m    627.588
+Bottom strip s below chan3                    18.9
+Corridor c between chan3 and the north row    11.88 (north row at 227.88)
+Die height H = 227.88 + w + m                 426.06
+Notch, W/2 x H/2                              313.794 x 213.03
+Strip above the notch, (s + c - m) / 2        14.85
+chan3, 2.16 um or more west of the notch      114.48
+Top logic area west of chan3                  112.3 x 225.7 (25,350 um2)
+============================================  ===========================================
+
+The register port brings 85 pins to the north edge west of chan0. At two M5 tracks
+(0.096 um) apiece they need 8.2 um, which sets the west channel. The bottom strip sets the
+height of the notch and with it the strip above the notch. That strip carries chan1's and
+chan2's edge streams and configuration links (two times 86 wires) and chan0's record
+stream (67 wires) westward, against 309 M4 and 232 M6 tracks, and holds their record gates
+and register slices. The corridor carries the same wires on to the top logic.
+
+The top logic needs the area of its own cells from synthesis (5,679 um2 in 38,578 cells)
+with 30% for scan, the clock tree and repair, plus the eight register files (2,247 um2),
+at 60% utilization:
+
+.. math::
+
+   A_{top} = \frac{1.3 \times 5679 + 2247}{0.60} = 16050 \ \mathrm{um}^2
+
+The west arm offers 25,350 um2 beside chan3, so the top logic fits there, and the corridor
+and strips take the stream slices, record gates and buffers of the far partitions.
+
+Placement of the blocks
+-----------------------
+
+=============================  ===================  ======  ========================================
+Instance                       Lower left (um)      Orient  Reason
+=============================  ===================  ======  ========================================
+``u_chan0``                    11.232, 227.88       R0      north row, west
+``u_chan1``                    220.32, 227.88       R0      north row, over the notch
+``u_chan2``                    429.408, 227.88      R0      north row, over the notch
+``u_chan3``                    114.48, 18.9         R0      west arm, below chan0 and chan1
+Register files, west column    8.964, 46.98 up      MY      pins face east into a 15.12 um channel
+Register files, east column    32.444, 46.98 up     MY      pins face east into the top logic
+=============================  ===================  ======  ========================================
+
+The flow finds the partitions by their master and places them by instance name. The
+register files stand in two columns of four, 33.6 um apart, centred on the height of the
+west arm. The columns start at x = 8.964 um, so that no M5 strap pair straddles the end of
+the rows beside them. A row that ends under a strap pair loses the pair's vias.
+
+The outline is a polygon die, so the rows, the grid and the placement all keep out of the
+notch. Note that the router reads the notch as an obstruction and marks every pin on a notch
+edge. The sign-off checker reads the die's bounding box and does not mark them, which was
+seen on a small routed test case.
+
+Top ports
+---------
+
+Signal pins are on M5 along horizontal edges and on M4 along vertical ones. The notch
+edges' pins are spread evenly by the floorplan script, each touching the edge, because the
+pin placer keeps its regions to the outer edges.
+
+===================================  =====================  ====================================
+Ports                                Edge, stretch (um)     Reason
+===================================  =====================  ====================================
+``rec0_*``                           notch north, 314-334   west end of the notch, runs west
+                                                            along the corridor to chan0
+``rec1_*``, ``rec2_*``               notch north, below     straight up to each partition's
+                                     chan1 and chan2        record pins
+``rec3_*``                           notch west, 1-18       into the strip below chan3
+``edge_*``                           west, 30-194           beside the output logic
+``reg_*``                            north, 1-10            west end, down the west channel
+``clk``                              north, 210-218         between chan0 and chan1
+``rst_n``, ``scan_en``               west, 10-20            near the reset synchronizer, and at
+                                                            the root of the scan enable tree in
+                                                            the top logic
+``scan_in``/``scan_out[3:0]``        west, 212-226          chan0's chain pins, 100 um east
+``scan_in``/``scan_out[7:4]``        north, 419-427         chan1's chain pins, via the channel
+                                                            between chan1 and chan2
+``scan_in``/``scan_out[11:8]``,      east, 215-226          chan2's chain pins and the end of
+``[19]``                                                    top chain 19, along the notch strip
+``scan_in``/``scan_out[15:12]``      south, 207-220         right below chan3's chain pins
+``scan_in``/``scan_out[16]``         west, 196-206          near the register port's flops
+``scan_in``/``scan_out[17]``         south, 20-104          below the top logic
+``scan_in``/``scan_out[18]``         south, 229-304         below chan3, east of its chain pins
+===================================  =====================  ====================================
+
+No scan port is on a notch edge, because the memory controller abuts both.
+
+Top power grid
+--------------
+
+=========  ==============================================  ===========  ======================
+Layer      Use                                             Width (um)   Pitch a supply (um)
+=========  ==============================================  ===========  ======================
+M1, M2     rails                                           0.018        row
+M5         straps over the top logic, as in the partition  0.12         5.4
+M6         straps over the top logic, as in the partition  0.288        5.4
+M7         straps over the whole top, down to every        0.544        10.8
+           partition's M6 supply pins
+M8         mesh, power only                                1.6          40
+M9         mesh, power only, supply pins under the bumps   1.6          40
+=========  ==============================================  ===========  ======================
+
+The M9 straps of each supply lie on a 40 um pitch, the pitch of that supply's bumps. V6
+cuts stand on a 0.078 um pitch and V8 cuts on 0.114 um, because the default arrays break
+the kit's via spacing. Each partition is joined to the M7 straps by 648 VDD and 666 VSS
+V6 via arrays. Each register file gets M5 straps of its own down to its M4 supply pins.
+The platform gives M8 and M9 no resistance, so an IR analysis of this grid must first set
+them (8.4e-3 and 8.9e-3 ohm a square). None has been run yet.
+
+Top scan
+--------
+
+The top's own 8,170 scan flops form four chains on ports 16 to 19. The chains are stitched
+once the cells are legalized, because global placement leaves some cells inside a
+partition's outline. The flops are cut west to east into strips of equal count, except
+that the flops of the strip below chan3 go to the westmost chain, which reaches them along
+the south edge. A link between that strip and the corridor would run round chan3, about
+400 um, and the scan input's setup is timed at 714 ps in mode ``func`` too, since the scan
+flop has a setup check on SI that no condition turns off.
+
+Each chain is a loop that is cut next to its ports. A strip over twice as wide as it is
+tall is walked along its length, east along one half and back along the other. Each link
+longer than 40 um gets a buffer beside its driver (16 in the last run), so that the repair
+of the long wire does not string the driver's own loads behind its buffers.
+
+The four first stages of the clock-domain synchronizers stay plain flops and in no chain,
+and so do the four flops of the reset synchronizers, which have asynchronous resets. The 89
+flops of ``reg_clk`` are spliced into chain 16 where its loop passes nearest to them,
+between two lockup latches (``scan_lockup_16_1`` and ``_2``, DLLx1). Each latch is clocked
+by the flop before it and open while that clock is low. Both ports of chain 16 therefore
+stay on ``clk``.
+
+Trial placement of the top
+--------------------------
+
+``make top-place`` runs the top from its floorplan to detailed placement in under a minute,
+after the partition's views and the top's synthesis. ``make flow-ci-top`` runs the
+partition, its views, the top, both floorplan checks and both early sign-off runs, which
+took 7 minutes from an empty build folder.
+
+The top is placed in mode ``func``. Its scan enable must reach the partitions' views, which
+need it 430 ps before the clock, and it switches only at the 10 ns shift clock. Placing in
+mode ``layout`` made the scan enable's single-cycle paths the worst by 460 ps and steered
+placement for nothing. Shift paths are reported on their own.
+
+The results are at the slow corner with ideal clocks, placement wire estimates, 5% OCV,
+20 ps setup uncertainty and the partitions timed by their slow views.
+
+==============================================  ================
+Result                                          Value
+==============================================  ================
+Cells placed, without taps                      42,915
+Taps                                            5,117
+Top cell area, with taps                        6,823 um2
+Utilization of rows and register files          22.9%
+Scan flops, in four chains                      8,170 (2,042 to 2,043 a chain)
+Worst setup slack, func                         -3.6 ps
+Total negative setup slack, func                -18.1 ps
+Worst hold slack, func                          +8.1 ps
+Worst setup slack, shift                        +379 ps
+Least clk period, func                          718 ps
+==============================================  ================
+
+Every failing path lies in the merge's release loop (``compare_time`` to ``spare``), which
+has about 600 ps of logic and short wires, as its 675 ps at synthesis foretold. Timing
+repair, which this trial does not run, is expected to close it by sizing.
+
+Four placement decisions came from the failing paths of earlier runs.
+
+* The placer's wire estimate runs straight through a partition, so it put chan3's
+  configuration link pipes in the corridor north of chan3, about 200 um from chan3's pins,
+  and missed by 110 ps. The 18 cells of those pipes are now fixed in the strip below
+  chan3, beside its link pins.
+* The top's chains first ended at the far end of their strips, up to 500 um from their
+  ports, and missed the 30% port budget by 37 ps. Each loop is now cut next to its ports.
+* Chain links between the strip below chan3 and the corridor missed by up to 230 ps, and a
+  long link's repair slowed its driver's own path by 33 ps. The strip's flops now go to the
+  westmost chain, and long links get a buffer at their driver.
+* Stitched on global placement's places, some chains ran through cells that legalization
+  then moved far, which missed by up to 490 ps. The chains are now stitched on legal places.
+
+The result moves with small changes. With chan3's link pipes fixed 5 um further west or
+east, the worst setup slack came out at -211 ps and -35 ps. The first is chan2's record
+gate, whose next state and ready depend in the same cycle on ``start``, the channel mask
+and the discard count from the configuration unit at the west. The placer then spreads the
+gate's control logic over the 500 um between them. Registering those three signals inside
+each record gate would keep that logic beside its port, at the cost of one cycle on
+``start`` that every gate shares. The second is chan1's ``scan_out[7]``, about 300 um of
+top wire to the north edge, against the 30% port budget.
+
+The trial leaves out the clock tree, timing repair, routing, hold at the fast corner and IR
+drop. Routing may find the edge stream tight where it crosses both register file columns on
+M5 to M7, since the files block M1 to M4.

@@ -14,6 +14,13 @@ foreach row [lrange [split [string trim [read $channel]] "\n"] 1 end] {
     read_lef [lindex [split $row "\t"] 1]
 }
 close $channel
+
+# abstracts of the hardened blocks that the layout places
+if {[info exists ::env(PICTURE_LEF)]} {
+    foreach lef $::env(PICTURE_LEF) {
+        read_lef $lef
+    }
+}
 read_def $def_file
 
 # draw cells and macros without the supply straps

@@ -5,6 +5,9 @@ if {![info exists out_dir]} {
     load_stage 5_detail_place
 }
 set report_dir $out_dir/reports
+if {[info exists ::env(FLOW_REPORT_DIR)]} {
+    set report_dir $::env(FLOW_REPORT_DIR)
+}
 file mkdir $report_dir
 estimate_parasitics -placement
 

@@ -73,6 +73,19 @@ scheme = "qualified"
 from = ["u_reg_bridge.core_rdata"]
 reason = "held by the core side until the request falls, and taken in by the synchronized acknowledge"
 
+# Scan: the reg_clk flops sit in the middle of top chain 16, between two lockup latches that
+# the layout adds, each open while the clock of the flop before it is low.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_16*"]
+reason = "lockup latches where scan chain 16 enters and leaves its reg_clk flops"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_16*"]
+modes = ["shift"]
+reason = "scan chain 16 changes between clk and reg_clk only through its lockup latches, and both clocks come from the tester's shift clock"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,163 @@
+# Top level settings
+
+# constraints and barred cells
+set sdc_file constraints/dipper_siel.sdc
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
+
+# hardened blocks and where their views are written
+set block_master dipper_channel
+set block_views [list $block_master build/dipper_channel/views]
+set block_lef build/dipper_channel/views/$block_master.lef
+set block_size 197.1
+
+# floorplan: grids. A block goes on a multiple of 0.432 um in x, so that its M5 pins fall on
+# the top's M5 tracks and its edges on the site grid, and on the row grid in y.
+set site_width 0.054
+set row_height 0.27
+set block_x_grid 0.432
+set core_margin 1.08
+
+# Floorplan: the L outline, derived in doc/floorplan.rst. Channels between blocks are at most
+# 12 um, the register port's wires run down a channel west of chan0, and chan3 and the
+# top logic share the west arm.
+set max_channel 12.0
+set west_channel 10.0
+set bottom_strip 18.9
+set notch_gap 2.16
+proc snap_down {value grid} { expr {floor($value / $grid + 1e-6) * $grid} }
+proc snap_up {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
+set block_pitch_x [snap_down [expr {$block_size + $max_channel}] $block_x_grid]
+set north_y [snap_down [expr {$bottom_strip + $block_size + $max_channel}] $row_height]
+set north_x0 [snap_up [expr {$core_margin + $west_channel}] $block_x_grid]
+set die_width [expr {$north_x0 + 2 * $block_pitch_x + $block_size + $core_margin}]
+set die_width [expr {2 * $core_margin + [snap_up [expr {$die_width - 2 * $core_margin}] $site_width]}]
+set die_height [expr {$north_y + $block_size + $core_margin}]
+set notch_x [snap_down [expr {$die_width / 2}] $site_width]
+set notch_y [snap_down [expr {$die_height / 2}] $row_height]
+set west_x [snap_down [expr {$notch_x - $notch_gap - $block_size}] $block_x_grid]
+
+# floorplan: the four partitions by instance, all R0 so that their pins face south
+set block_places [list \
+    [list u_chan0 $north_x0 $north_y] \
+    [list u_chan1 [expr {$north_x0 + $block_pitch_x}] $north_y] \
+    [list u_chan2 [expr {$north_x0 + 2 * $block_pitch_x}] $north_y] \
+    [list u_chan3 $west_x $bottom_strip]]
+
+# Floorplan: the result queue's register files in two columns of four near the west edge,
+# both MY so that every file's pins face east into the logic. A 15.12 um channel between the
+# columns takes the west column's wiring, as in the partition.
+set queue_master fakeregfile_128x64
+set queue_width 8.36
+set queue_height 33.6
+set queue_channel 15.12
+
+# Start the west column at 8.964 um, where the rows beside both columns begin and end between
+# two M5 strap pairs. A row that ends under a pair loses the pair's rail vias.
+set queue_x0 8.964
+set queue_y0 [snap_up [expr {($north_y - 4 * $queue_height) / 2}] $row_height]
+set queue_columns [list \
+    [list $queue_x0 MY] \
+    [list [expr {$queue_x0 + $queue_width + $queue_channel}] MY]]
+set queue_per_column 4
+
+# Floorplan: ports by interface and edge. Each entry gives the ports, the edge (top, bottom,
+# left and right of the bounding box, or the notch's edges notch_north and notch_west) and the
+# stretch along it in um. The partition's clk, rst_n and scan pins lie 92 to 105 um from its
+# west edge, its record pins 105 to 187 um and its link pins about 90 um.
+set chan_scan_west 92.0
+set chan_scan_east 105.0
+set chan_rec_west 105.0
+set chan_rec_east 187.0
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set west_top [expr {$north_y - 2.0}]
+set pin_regions [list \
+    [list {reg_*} top 1.0 [expr {$north_x0 - 1.0}]] \
+    [list {clk} top [expr {$north_x0 + $block_size + 2.0}] [expr {$north_x0 + $block_pitch_x - 2.0}]] \
+    [list {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_out[7] scan_out[6] scan_out[5] scan_out[4]} \
+        top [expr {$north_x0 + $block_pitch_x + $block_size + 2.0}] [expr {$north_x0 + 2 * $block_pitch_x - 2.0}]] \
+    [list {scan_in[11] scan_in[10] scan_in[9] scan_in[8] scan_out[11] scan_out[10] scan_out[9] scan_out[8]
+           scan_in[19] scan_out[19]} \
+        right [expr {$notch_y + 2.0}] [expr {$north_y - 2.0}]] \
+    [list {scan_in[3] scan_in[2] scan_in[1] scan_in[0] scan_out[3] scan_out[2] scan_out[1] scan_out[0]} \
+        left [expr {$west_top - 14.0}] $west_top] \
+    [list {edge_*} left 30.0 [expr {$west_top - 32.0}]] \
+    [list {scan_in[16] scan_out[16]} left [expr {$west_top - 30.0}] [expr {$west_top - 20.0}]] \
+    [list {rst_n scan_en} left 10.0 20.0] \
+    [list {scan_in[17] scan_out[17]} bottom 20.0 [expr {$west_x - 10.0}]] \
+    [list {scan_in[18] scan_out[18]} bottom [expr {$west_x + $chan_scan_east + 10.0}] [expr {$notch_x - 10.0}]] \
+    [list {scan_in[15] scan_in[14] scan_in[13] scan_in[12] scan_out[15] scan_out[14] scan_out[13] scan_out[12]} \
+        bottom [expr {$west_x + $chan_scan_west}] [expr {$west_x + $chan_scan_east}]] \
+    [list {rec3_*} notch_west 1.0 [expr {$bottom_strip - 1.0}]] \
+    [list {rec0_*} notch_north [expr {$notch_x + 1.0}] [expr {$notch_x + 21.0}]] \
+    [list {rec1_*} notch_north [expr {$notch_x + 23.0}] [expr {$north_x0 + $block_pitch_x + $chan_rec_east}]] \
+    [list {rec2_*} notch_north [expr {$north_x0 + 2 * $block_pitch_x + $chan_rec_west}] \
+        [expr {$north_x0 + 2 * $block_pitch_x + $chan_rec_east}]]]
+
+# grid: rails, M5 and M6 straps as in the partition, M7 straps down to the partitions' M6
+# supply pins, and an M8 and M9 mesh for the bumps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set macro_halo 1.08
+set block_halo 1.08
+set memory_grid_halo 0.54
+set memory_strap_offset 1.0
+set rail_width 0.018
+set strap_pitch 5.4
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_offset 0.3
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_offset 0.513
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set m7_strap_offset 2.0
+set mesh_width 1.6
+set mesh_pitch 40.0
+set mesh_offset 10.0
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# Scan: the top's own flops in four chains on ports 16 to 19. Synchronizer first stages stay
+# out of every chain. The reg_clk flops are spliced into the first chain between two lockup
+# latches, so that the chain's ports stay on clk.
+set scan_chains 4
+set scan_first_chain 16
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_exclude {*_sync.stage1*}
+set scan_splice_clock reg_clk
+set scan_lockup_master DLLx1_ASAP7_75t_R
+
+# Cut each chain's loop next to its ports. The strips here are long and their ports lie at
+# one end, so the ends of an uncut snake would lie up to 500 um from the ports.
+set scan_loops_at_ports 1
+
+# Stitch the chains on legalized places.
+set scan_stitch_legal 1
+
+# Take the flops of the strip below chan3 into the westmost chain, which reaches them along
+# the south edge. In a strip by x they would share a chain with the corridor's flops, and a
+# link between the two must go round chan3, about 400 um, which the scan input's setup at
+# 714 ps can't take.
+set scan_first_boxes [list [list 0.0 0.0 $notch_x [expr {$bottom_strip - $block_halo}]]]
+
+# Buffer every chain link longer than 40 um at its driver, since the repair of a long link
+# that shares the driver's output net strings the near functional loads behind its buffers.
+set scan_hop_limit 40.0
+set scan_hop_master BUFx2_ASAP7_75t_R
+
+# Placement: chan3's configuration link pipes are fixed in the strip below it, beside its
+# link pins. The placer's wire estimate runs straight through a partition and would put them in
+# the corridor north of chan3, about 200 um of detour from the pins.
+set chan_link_pins 90.0
+set chan3_link_x [expr {$west_x + $chan_link_pins}]
+set place_anchors [list [list chan3_link \
+    [list [expr {$chan3_link_x - 12.0}] $core_margin [expr {$chan3_link_x + 12.0}] [expr {$bottom_strip - $block_halo}]] \
+    {g_channel[3].u_tx_pipe. g_channel[3].u_rx_pipe.}]]
+
+# placement
+set place_density 0.60
+set routing_layers M1-M7
