@@ -239,3 +239,33 @@ unit-%: tests/unit/%.f
 	    END { ok = value ~ /^[0-9]+$$/ && bound ~ /^[0-9]+$$/ && value + 0 <= bound + 0 && passed == 1 && !failed; \
 	    printf "unit: %s %s %s, bound %s, %s\n", test, figure, value == "" ? "missing" : value, bound, ok ? "PASS" : "FAIL"; exit !ok }' \
 	    $(BUILD)/unit/$*.log
+
+# ---------------------------------------------------------------------------
+# Sign-off checks of the function, flow results, and continuous integration
+# ---------------------------------------------------------------------------
+
+.PHONY: ci bench mutants check-flow test-check-flow
+
+SIGNOFF_CORES ?= 4
+
+# lock, design description and testbench runs of both levels
+bench:
+	signoff run signoff/dipper_channel.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-bench-channel
+	signoff run signoff/dipper_siel.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-bench-top
+
+# coverage and mutants of both levels
+mutants:
+	signoff run signoff/dipper_channel.toml --only coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-mutants-channel
+	signoff run signoff/dipper_siel.toml --only coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-mutants-top
+
+# slack and constraint checks of each level's last stage, against signoff/pending
+check-flow: $(CHANNEL)/5_detail_place.odb $(TOP)/5_detail_place.odb
+	python3 scripts/check_flow.py dipper_channel $(CHANNEL)/reports
+	python3 scripts/check_flow.py dipper_siel $(TOP)/reports
+
+test-check-flow:
+	! python3 scripts/check_flow.py dipper_channel tests/cases/flow_bad --pending /dev/null
+	@echo "flow check refused tests/cases/flow_bad as it should"
+
+# everything that CI runs, the README's test command
+ci: bench unit-tests test-check-flow flow-ci-top check-flow equivalence-channel mutants
