@@ -11,6 +11,8 @@ Run                          Commit      Stage reached  WNS (ps)  TNS (ps)   Hol
 ===========================  ==========  =============  ========  =========  ========  ========  ===  =================
 partition first placement    5d6da5f     detail place   -16.0     -268       +5.7 ps   not run   n/a  59.3% of 197.1 um
                                                                                                       square
+top first placement          57dd214     detail place   -3.6      -18.1      +8.1 ps   not run   n/a  62% of the L's free
+                                                                                                      area
 ===========================  ==========  =============  ========  =========  ========  ========  ===  =================
 
 Records
@@ -18,3 +20,4 @@ Records
 
 * ``lanes.rst``: the first synthesis at one, two and three lanes, and the choice of three.
 * ``partition_first_placement.rst``: the partition's trial placement with scan flops.
+* ``top_first_placement.rst``: the top's first placement on the partition's views.
