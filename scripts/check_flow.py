@@ -10,6 +10,8 @@ from pathlib import Path
 # reports them as inputs without one. Any other such port is a fault.
 ASYNCHRONOUS_INPUTS = {"rst_n", "reg_rst_n"}
 
+SLVT_LIMIT_PCT = 28.0
+
 
 def fail(message):
     print(f"check_flow: FAIL: {message}")
@@ -86,6 +88,18 @@ def main():
             faults.append(f"{figure} is {value:.1f} ps and {args.pending} has no row {key}")
         if value >= 0 and key in pending:
             faults.append(f"{figure} is met, so the row {key} must leave {args.pending}")
+
+    # SLVT share, at most 28% of the cells by the specification
+    if "slvt_pct" not in figures:
+        faults.append(f"{summary_path} has no slvt_pct")
+    else:
+        key = f"{args.level}_{args.stage}_slvt"
+        value = figures["slvt_pct"]
+        print(f"check_flow: slvt_pct {value:.1f}, pending row {key}: {'yes' if key in pending else 'no'}")
+        if value > SLVT_LIMIT_PCT and key not in pending:
+            faults.append(f"SLVT is {value:.1f}% of the cells, over {SLVT_LIMIT_PCT}%, and {args.pending} has no row {key}")
+        if value <= SLVT_LIMIT_PCT and key in pending:
+            faults.append(f"SLVT is within {SLVT_LIMIT_PCT}%, so the row {key} must leave {args.pending}")
 
     for fault in faults:
         print(f"check_flow: FAIL: {fault}")
