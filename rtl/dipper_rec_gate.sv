@@ -32,6 +32,9 @@ module dipper_rec_gate (
   logic        pop;
   logic [1:0]  count;
   logic [1:0]  count_next;
+  logic        start_q;
+  logic        in_use_q;
+  logic [3:0]  discard_q;
 
   // register the port
   always_ff @(posedge clk) begin
@@ -47,11 +50,26 @@ module dipper_rec_gate (
     end
   end
 
+  // Register the start command here, because the configuration unit that
+  // sends it stands up to 600 um away at the west end of the top.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_q <= 1'b0;
+    end else begin
+      start_q <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_use_q <= in_use;
+    discard_q <= discard;
+  end
+
   // discard the leading records
   always_comb begin
     state_next = state;
-    if (start && in_use) begin
-      state_next = discard == 4'd0 ? OPEN : DISCARD;
+    if (start_q && in_use_q) begin
+      state_next = discard_q == 4'd0 ? OPEN : DISCARD;
     end else if (state == DISCARD && beat_valid && beat_last && ends_left == 4'd1) begin
       state_next = OPEN;
     end
@@ -63,8 +81,8 @@ module dipper_rec_gate (
       ends_left <= 4'd0;
     end else begin
       state <= state_next;
-      if (start) begin
-        ends_left <= discard;
+      if (start_q) begin
+        ends_left <= discard_q;
       end else if (state == DISCARD && beat_valid && beat_last) begin
         ends_left <= ends_left - 4'd1;
       end
