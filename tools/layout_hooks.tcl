@@ -1,0 +1,7 @@
+# Layout tool options
+
+# Bound the tree's skew, because without a bound the tree builder spends skew on data paths
+# and the ports' registers then leave the window around the mean arrival. Build it of
+# buffers alone, because the memories' clock pins are hung on leaves found by a walk through
+# buffers.
+dict set tool_hooks clock_tree_synthesis [list -max_skew $cts_max_skew -no_inverters]
