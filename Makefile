@@ -91,6 +91,51 @@ $(CHANNEL)/4_global_place.odb: $(CHANNEL)/3_grid.odb flow/global_place.tcl flow/
 $(CHANNEL)/5_detail_place.odb: $(CHANNEL)/4_global_place.odb flow/detail_place.tcl
 	$(CHANNEL_ENV) $(call layout_stage,flow/detail_place.tcl,$(CHANNEL)/5_detail_place.log)
 
+# Clock tree, routing and finish, each stage from the database of the one before. These
+# stages also read the tool layer's extra options.
+ROUTE_ENV := $(CHANNEL_ENV) FLOW_HOOKS=$(LAYOUT_HOOKS)
+ROUTE_INPUTS := flow/corners.tcl flow/dipper_channel.cfg.tcl $(LAYOUT_HOOKS)
+
+.PHONY: channel-cts channel-route channel-final channel-routed-picture
+
+channel-cts: $(CHANNEL)/6_cts.odb
+channel-route: $(CHANNEL)/8_detail_route.odb
+channel-final: $(CHANNEL)/final.gds $(CHANNEL)/dipper_channel_routed.png
+
+$(CHANNEL)/6_cts.odb: $(CHANNEL)/5_detail_place.odb flow/cts.tcl $(ROUTE_INPUTS)
+	$(ROUTE_ENV) $(call layout_stage,flow/cts.tcl,$(CHANNEL)/6_cts.log)
+
+$(CHANNEL)/7_global_route.odb: $(CHANNEL)/6_cts.odb flow/global_route.tcl $(ROUTE_INPUTS)
+	$(ROUTE_ENV) $(call layout_stage,flow/global_route.tcl,$(CHANNEL)/7_global_route.log)
+
+$(CHANNEL)/8_detail_route.odb: $(CHANNEL)/7_global_route.odb flow/detail_route.tcl $(ROUTE_INPUTS)
+	$(ROUTE_ENV) $(call layout_stage,flow/detail_route.tcl,$(CHANNEL)/8_detail_route.log)
+
+$(CHANNEL)/final.odb $(CHANNEL)/final.def &: $(CHANNEL)/8_detail_route.odb flow/finish.tcl $(ROUTE_INPUTS)
+	$(ROUTE_ENV) $(call layout_stage,flow/finish.tcl,$(CHANNEL)/9_finish.log)
+
+# Stream the GDS with KLayout and the platform's layer map. The memories have no layout in the
+# kit and stay empty cells, which the merge is told to allow.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+CHANNEL_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(shell awk -F'\t' 'NR > 1 { print $$2 }' $(MACRO_LIST) 2>/dev/null)
+CHANNEL_GDS = $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(CHANNEL)/final.gds: $(CHANNEL)/final.def $(MACRO_LIST)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	    --output $(CHANNEL)/klayout.lyt --lef-files $(CHANNEL_LEFS) --reference-dir $(CHANNEL)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=dipper_channel -rd in_def=$(CHANNEL)/final.def \
+	    -rd in_files="$(CHANNEL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(CHANNEL)/klayout.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(CHANNEL)/final_gds.log
+	! grep -q ERROR $(CHANNEL)/final_gds.log
+
+# picture of the routed partition
+$(CHANNEL)/dipper_channel_routed.png: $(CHANNEL)/final.def flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CHANNEL)/final.def PICTURE_FILE=$@ \
+	    openroad -no_splash -exit flow/layout_picture.tcl 2>&1 | tail -5
+channel-routed-picture: $(CHANNEL)/dipper_channel_routed.png
+
 # placed timing again, from the saved database
 channel-report: $(CHANNEL)/5_detail_place.odb
 	$(CHANNEL_ENV) $(call layout_stage,flow/report_place.tcl,$(CHANNEL)/report_place.log)
@@ -111,8 +156,8 @@ test-check-floorplan: $(MACRO_LIST)
 	grep -q "10 checks failed" $(BUILD)/flow-scratch/check_floorplan_test.log
 	@echo "floorplan check refused tests/cases/bad_floorplan.def as it should"
 
-# what CI runs on the flow, as far as placement
-flow-ci: test-macro-list test-check-floorplan channel-place check-floorplan early-channel
+# what CI runs on the flow, through routing, fill and GDS
+flow-ci: test-macro-list test-check-floorplan channel-place check-floorplan early-channel channel-final
 
 # constraints and taps before routing
 early-channel: $(CHANNEL)/5_detail_place.def
@@ -122,9 +167,10 @@ early-channel: $(CHANNEL)/5_detail_place.def
 # Partition views
 # ---------------------------------------------------------------------------
 
-# Write each corner's timing model in a session of its own, and the abstract with the slow one.
-VIEW_ENV := $(CHANNEL_ENV) VIEW_STAGE=5_detail_place
-VIEW_INPUTS := $(CHANNEL)/5_detail_place.odb flow/block_views.tcl flow/setup.tcl constraints/dipper_channel.sdc
+# Write each corner's timing model from the routed partition in a session of its own, and
+# the abstract with the slow one.
+VIEW_ENV := $(CHANNEL_ENV) VIEW_STAGE=final
+VIEW_INPUTS := $(CHANNEL)/final.odb flow/block_views.tcl flow/setup.tcl constraints/dipper_channel.sdc
 
 .PHONY: channel-views
 channel-views: $(CHANNEL_VIEWS)

@@ -47,7 +47,7 @@ its west and MY where the logic lies to its east, so the pins always face inward
 =======================  ======  =====================================================
 Memory                   Count   Place
 =======================  ======  =====================================================
-``fakeram_256x64``       8       Two columns of two on each side, raised 16.2 um above
+``fakeram_256x64``       8       Two columns of two on each side, raised 16.224 um above
                                  the south edge. The west columns are MY and the east
                                  columns R0. A 15.12 um channel separates the outer and
                                  inner columns on each side.

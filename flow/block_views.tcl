@@ -1,4 +1,4 @@
-# Abstract and timing views of a placed block
+# Abstract and timing views of a routed block
 
 source flow/setup.tcl
 set stage $::env(VIEW_STAGE)
@@ -29,13 +29,22 @@ set channel [open $view_sdc w]
 puts $channel "# Written by flow/block_views.tcl from $sdc_file, without set_driving_cell"
 puts $channel [join $kept "\n"]
 close $channel
+
+# Behind the tree the constraints propagate the clock, and port budgets count from the
+# registers' mean arrival at this corner.
+set ::clock_tree_built 1
 read_sdc $view_sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
 puts "views: $dropped set_driving_cell lines left out of $view_sdc"
 
-# Write a file with a title line in front, since the views are estimates until the block has
-# its clock tree and routes.
+# Extract the routed wires and hand them to the timer through a SPEF file.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file normalize $view_dir/${design}_$corner_role.spef]
+write_spef $spef
+read_spef $spef
+
+# Write a file with a title line in front that names its source.
 proc write_with_title {path title} {
     set channel [open $path r]
     set body [read $channel]
@@ -45,7 +54,7 @@ proc write_with_title {path title} {
     puts -nonewline $channel $body
     close $channel
 }
-set estimate "from $stage by flow/block_views.tcl, a placement estimate with ideal clocks and no clock tree"
+set estimate "from $stage by flow/block_views.tcl, with its clock tree and extracted wires"
 
 # timing model of this corner
 set lib_file $view_dir/${design}_$corner_role.lib

@@ -13,8 +13,14 @@ set core_margin 1.08
 # floorplan: record store banks, two columns of two on each side, raised above the port band
 set bank_master fakeram_256x64
 set bank_width 16.72
-set bank_height 42.0
-set port_band 16.2
+# The floorplan stacks the banks of a column at this pitch, the 42.0 um bank and a gap of
+# two M4 tracks (0.096 um), because the banks' M4 obstructions count as wide metal and need
+# 0.072 um between them and from the next bank's pins.
+set bank_height 42.096
+# Each memory stands so that its M4 pins fall on the M4 tracks (offset 0.012 um, pitch 0.048
+# um), because the router finds no way into a pin between tracks. That raises the banks
+# 0.024 um above the 16.2 um band and lowers the coefficient memories 0.036 um from the edge.
+set port_band 16.224
 set bank_channel 15.12
 set bank_columns [list \
     [list $core_margin MY] \
@@ -28,7 +34,7 @@ set banks_per_column 2
 set coef_master fakeram7_64x256
 set coef_width 33.25
 set coef_height 46.8
-set coef_y [expr {$die_height - $core_margin - $coef_height}]
+set coef_y [expr {$die_height - $core_margin - $coef_height - 0.036}]
 set coef_places [list \
     [list $core_margin $coef_y MY] \
     [list [expr {($die_width - $coef_width) / 2}] $coef_y R0] \
@@ -71,3 +77,30 @@ set scan_exclude {}
 # placement
 set place_density 0.70
 set routing_layers M1-M6
+
+# clock tree: LVT buffers on estimated M5 wires, skew bound below the ports' 30 ps window
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_wire_layer M5
+set cts_max_skew 25.0
+set cts_macro_masters [list $bank_master $coef_master]
+set cts_macro_clock_pin clk
+
+# Timing repair after the tree, both corners. The hold margin covers the 4 to 6 ps by which
+# flat timing at the top reads hold inside a block worse than the block alone.
+set setup_margin 5.0
+set hold_margin 8.0
+
+# Routing: M2 to M6, clocks from M4. The kit's 25% cut of global routing capacity is eased
+# to 10% on M6, because without that a few gcells along the west pin edge of the east banks
+# ran one M6 track over the cut capacity, though their tracks were free.
+set signal_layers M2-M6
+set clock_layers M4-M6
+set layer_adjustment 0.25
+set layer_adjustments {M6 0.10}
+
+# finish: fill of each threshold voltage, since a gap takes the implant of its neighbours
+set filler_masters {}
+foreach vt {L R SL} {
+    lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

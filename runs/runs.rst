@@ -3,17 +3,25 @@ Runs
 
 Each row is one run of the flow that decided something. Timing is at the slow corner (SS,
 0.63 V, 100 C) with 5% OCV, the SRAMs' 10% derate and the specification's uncertainty. Before
-the clock tree, clocks are ideal and wires are estimated from placement. Figures that rest on
+the clock tree, clocks are ideal and wires are estimated from placement. Behind it, hold is
+the worst at any corner, and the last row's figures are sign-off's. Figures that rest on
 the SRAMs' typical-only Liberty are estimates.
 
-===========================  ==========  =============  ========  =========  ========  ========  ===  =================
-Run                          Commit      Stage reached  WNS (ps)  TNS (ps)   Hold      Overflow  DRC  Area
-===========================  ==========  =============  ========  =========  ========  ========  ===  =================
-partition first placement    5d6da5f     detail place   -16.0     -268       +5.7 ps   not run   n/a  59.3% of 197.1 um
-                                                                                                      square
-top first placement          57dd214     detail place   -3.6      -18.1      +8.1 ps   not run   n/a  62% of the L's free
-                                                                                                      area
-===========================  ==========  =============  ========  =========  ========  ========  ===  =================
+===========================  ===========  ==============  ========  =========  ========  ==========  ===========  ====================
+Run                          Commit       Stage reached   WNS (ps)  TNS (ps)   Hold      Overflow    DRC          Area
+===========================  ===========  ==============  ========  =========  ========  ==========  ===========  ====================
+partition first placement    5d6da5f      detail place    -16.0     -268       +5.7 ps   not run     n/a          59.3% of 197.1 um
+                                                                                                                  square
+top first placement          57dd214      detail place    -3.6      -18.1      +8.1 ps   not run     n/a          62% of the L's free
+                                                                                                                  area
+partition global route       uncommitted  global route    +14.1     0          +8.0 ps   8 edges     n/a          61.9%
+                                                                                         (M6)
+partition memory pins        uncommitted  detail route,   +12.4     0          +8.1 ps   0           2627 pins    62.0%
+                                          stopped                                                    unreached
+partition stacked banks      uncommitted  detail route    +13.6     0          +8.1 ps   0           4 (M4        62.0%
+                                                                                                     spacing)
+partition first route        uncommitted  GDS             +18.7     0          +7.1 ps   0           0            62%
+===========================  ===========  ==============  ========  =========  ========  ==========  ===========  ====================
 
 Records
 -------
@@ -21,3 +29,6 @@ Records
 * ``lanes.rst``: the first synthesis at one, two and three lanes, and the choice of three.
 * ``partition_first_placement.rst``: the partition's trial placement with scan flops.
 * ``top_first_placement.rst``: the top's first placement on the partition's views.
+* ``partition_route_access.rst``: the partition's first routes, the M6 capacity cut and the
+  memory places that the router needs.
+* ``partition_first_route.rst``: the partition routed to GDS, with sign-off's timing.

@@ -1,0 +1,48 @@
+# Antennas, fill and final checks
+
+source flow/corners.tcl
+set ::clock_tree_built 1
+load_stage 8_detail_route
+set_propagated_clock [all_clocks]
+file mkdir $out_dir/reports
+
+# Repair antennas where the rules find any, and route the repaired nets again. The ASAP7
+# technology LEF has no antenna rules, so the count is 0 on this kit.
+set antennas [check_antennas -report_file $out_dir/reports/antennas_routed.rpt]
+puts "finish: $antennas antenna violations after routing"
+if {$antennas > 0} {
+    repair_antennas
+    detailed_route -output_drc [file normalize $out_dir/reports/antenna_route_drc.rpt]
+    set antennas [check_antennas -report_file $out_dir/reports/antennas.rpt]
+    puts "finish: $antennas antenna violations after repair"
+}
+
+# fill every gap in the rows, taps stay where they are
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+
+# Write the database and the DEF that sign-off and the GDS merge read, ahead of extraction,
+# because extraction drops the router's patches.
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+puts "finish: wrote $out_dir/final.odb and final.def"
+
+# check the final wires against the rules
+set drc_file [file normalize $out_dir/reports/final_drc.rpt]
+drt::check_drc -output_file $drc_file
+set channel [open $drc_file r]
+set markers [regexp -all {violation type} [read $channel]]
+close $channel
+puts "finish: the router's checker found $markers markers"
+
+# final timing on extracted wires at both corners
+extract_stage final
+report_stage final
+report_clock_skew
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > $out_dir/reports/final_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $out_dir/reports/final_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/final_electrical.txt
+report_design_area
+
