@@ -304,14 +304,15 @@ mutants:
 	signoff run signoff/dipper_channel.toml --only coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-mutants-channel
 	signoff run signoff/dipper_siel.toml --only coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-mutants-top
 
-# slack and constraint checks of each level's last stage, against signoff/pending
-check-flow: $(CHANNEL)/5_detail_place.odb $(TOP)/5_detail_place.odb
-	python3 scripts/check_flow.py dipper_channel $(CHANNEL)/reports
+# slack, routing and constraint checks of each level's last stage, against signoff/pending
+check-flow: $(CHANNEL)/final.odb $(TOP)/5_detail_place.odb
+	python3 scripts/check_flow.py dipper_channel $(CHANNEL)/reports --stage final
 	python3 scripts/check_flow.py dipper_siel $(TOP)/reports
 
 test-check-flow:
 	! python3 scripts/check_flow.py dipper_channel tests/cases/flow_bad --pending /dev/null
-	@echo "flow check refused tests/cases/flow_bad as it should"
+	! python3 scripts/check_flow.py dipper_channel tests/cases/flow_bad_final --stage final --pending /dev/null
+	@echo "flow check refused tests/cases/flow_bad and flow_bad_final as it should"
 
 # everything that CI runs, the README's test command
 ci: bench unit-tests test-check-flow flow-ci-top check-flow equivalence-channel mutants

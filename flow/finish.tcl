@@ -46,3 +46,40 @@ report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $out
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/final_electrical.txt
 report_design_area
 
+
+# count signal nets with pins on two or more cells and no wires
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+
+# count cells by threshold voltage, since SLVT is held to 28% of them
+set vt_counts [dict create L 0 R 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TAP* $master] || [string match FILLER* $master] || [string match DECAP* $master]} continue
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
+        dict incr vt_counts $vt
+    }
+}
+set cell_total [tcl::mathop::+ {*}[dict values $vt_counts]]
+
+# write the summary that the flow check reads
+check_setup -verbose > $out_dir/reports/final_check_setup.txt
+set summary [open $out_dir/reports/final_summary.txt w]
+foreach line [list \
+    "setup_wns_ps [format %.1f [expr {min([worst_slack -max -corner slow], [worst_slack -max -corner fast])}]]" \
+    "hold_wns_ps [format %.1f [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]]" \
+    "router_markers $markers" \
+    "antenna_violations $antennas" \
+    "unrouted_nets $unrouted" \
+    "cells $cell_total" \
+    "slvt_pct [format %.1f [expr {100.0 * [dict get $vt_counts SL] / $cell_total}]]"] {
+    puts $summary $line
+    puts "finish: $line"
+}
+close $summary

@@ -61,7 +61,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", help="design name, for example dipper_channel")
     parser.add_argument("reports", type=Path, help="folder with the stage's reports")
-    parser.add_argument("--stage", default="place", help="report prefix (place, route)")
+    parser.add_argument("--stage", default="place", help="report prefix (place, final)")
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     args = parser.parse_args()
 
@@ -88,6 +88,21 @@ def main():
             faults.append(f"{figure} is {value:.1f} ps and {args.pending} has no row {key}")
         if value >= 0 and key in pending:
             faults.append(f"{figure} is met, so the row {key} must leave {args.pending}")
+
+    # routing faults, none allowed unless listed
+    for figure in ("router_markers", "antenna_violations", "unrouted_nets"):
+        if args.stage != "final":
+            break
+        if figure not in figures:
+            faults.append(f"{summary_path} has no {figure}")
+            continue
+        key = f"{args.level}_{args.stage}_{figure}"
+        value = int(figures[figure])
+        print(f"check_flow: {figure} {value}, pending row {key}: {'yes' if key in pending else 'no'}")
+        if value > 0 and key not in pending:
+            faults.append(f"{figure} is {value} and {args.pending} has no row {key}")
+        if value == 0 and key in pending:
+            faults.append(f"{figure} is 0, so the row {key} must leave {args.pending}")
 
     # SLVT share, at most 28% of the cells by the specification
     if "slvt_pct" not in figures:
