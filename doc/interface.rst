@@ -120,21 +120,21 @@ Writes to ``{4'h1, 4'hF, offset}`` go to all four channels, and reads there retu
 Top registers
 ~~~~~~~~~~~~~
 
-=======  ===========  ====  ======================================================  ========
-Address  Name         Type  Fields                                                  Reset
-=======  ===========  ====  ======================================================  ========
-0x0000   ID           R     identification, 0x5349_454C                             constant
-0x0001   INFO         R     bits 3:0 ``LANES``, bits 7:4 channels (4)               constant
-0x0002   CONTROL      RW    bits 3:0 channel in use (bit C for channel C); bits     0
-                            4C+7:4C+4 discard count of channel C (0 to 15).
-                            A write while stopped starts the block.
-0x0003   STATUS       R/W1C bit 0 running; bits 4:1 channel C has reported its      0
-                            reset done; bit 5 start refused (write 1 to clear)
-0x0010   DESKEW0      RW    bits 27:0 delay of channel 0 in 1/4,096 sample          0
-0x0011   DESKEW1      RW    the same for channel 1                                  0
-0x0012   DESKEW2      RW    the same for channel 2                                  0
-0x0013   DESKEW3      RW    the same for channel 3                                  0
-=======  ===========  ====  ======================================================  ========
+=======  ===========  =====  ======================================================  ========
+Address  Name         Type   Fields                                                  Reset
+=======  ===========  =====  ======================================================  ========
+0x0000   ID           R      identification, 0x5349_454C                             constant
+0x0001   INFO         R      bits 3:0 ``LANES``, bits 7:4 channels (4)               constant
+0x0002   CONTROL      RW     bits 3:0 channel in use (bit C for channel C); bits     0
+                             4C+7:4C+4 discard count of channel C (0 to 15).
+                             A write while stopped starts the block.
+0x0003   STATUS       R/W1C  bit 0 running; bits 4:1 channel C has reported its      0
+                             reset done; bit 5 start refused (write 1 to clear)
+0x0010   DESKEW0      RW     bits 27:0 delay of channel 0 in 1/4,096 sample          0
+0x0011   DESKEW1      RW     the same for channel 1                                  0
+0x0012   DESKEW2      RW     the same for channel 2                                  0
+0x0013   DESKEW3      RW     the same for channel 3                                  0
+=======  ===========  =====  ======================================================  ========
 
 A write to ``CONTROL`` while the block is running is ignored and sets STATUS bit 5. The block
 runs from the first ``CONTROL`` write after a core reset until the next core reset. Reading
@@ -143,24 +143,24 @@ runs from the first ``CONTROL`` write after a core reset until the next core res
 Channel registers
 ~~~~~~~~~~~~~~~~~
 
-=======  ============  ====  ===================================================  ========
-Offset   Name          Type  Fields                                               Reset
-=======  ============  ====  ===================================================  ========
+=======  ============  ====  ====================================================  ========
+Offset   Name          Type  Fields                                                Reset
+=======  ============  ====  ====================================================  ========
 0x00     LEVEL         RW    bits 7:0 level V (signed); bits 15:8 hysteresis H     0
                              (unsigned); bit 16 enable. Takes effect at the
                              channel's next record start.
 0x01     CHAN_STATUS   R     bit 0 enable in effect; bit 1 inside a record; bit 2  0
                              coefficient write pending
-0x02     EDGE_COUNT    R     edge records sent by the channel, modulo 2^32          0
-0x08     COEF_DATA0    RW    bits 31:0 of the staged coefficient word               0
+0x02     EDGE_COUNT    R     edge records sent by the channel, modulo 2^32         0
+0x08     COEF_DATA0    RW    bits 31:0 of the staged coefficient word              0
 ...      ...           ...   ...                                                   ...
-0x0F     COEF_DATA7    RW    bits 255:224 of the staged coefficient word            0
+0x0F     COEF_DATA7    RW    bits 255:224 of the staged coefficient word           0
 0x10     COEF_WRITE    RW    bits 5:0 phase p; bits 10:8 lane mask (bit j for      0
                              lane j, bits at and above ``LANES`` ignored). A
                              write copies the staged word to phase p of every
                              selected lane's coefficient memory. Its acknowledge
                              comes when every selected lane has written it.
-=======  ============  ====  ===================================================  ========
+=======  ============  ====  ====================================================  ========
 
 Reading ``LEVEL`` returns the last value written, not the value in effect. The coefficient
 memories are not readable. Their contents are undefined after power-up and are kept through

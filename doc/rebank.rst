@@ -27,18 +27,18 @@ Measured latencies and throughput
 
 All figures come from simulation of the RTL at ``LANES`` = 3.
 
-==============================================  ========  ===========  =======================
-Quantity                                        Bound     Measured     Run
-==============================================  ========  ===========  =======================
-candidate ready to aligned window at the lane   5 cycles  5 cycles     ``tests/unit``
-input, no bank contention                                              ``dipper_fetch_test``
-one Newton pass, phase index to updated time    10 cycles 10 cycles    ``tests/unit``
-                                                                       ``dipper_lane_test``
-sustained replay, partition                     100%      100%         partition ``workload``
-sustained replay, top, distinct phases and      100%      100%         top ``workload``
+==============================================  =========  ===========  =======================
+Quantity                                        Bound      Measured     Run
+==============================================  =========  ===========  =======================
+candidate ready to aligned window at the lane   5 cycles   5 cycles     ``tests/unit``
+input, no bank contention                                               ``dipper_fetch_test``
+one Newton pass, phase index to updated time    10 cycles  10 cycles    ``tests/unit``
+                                                                        ``dipper_lane_test``
+sustained replay, partition                     100%       100%         partition ``workload``
+sustained replay, top, distinct phases and      100%       100%         top ``workload``
 delays
-sustained replay, top, four records of a        100%      100%         top ``order``
+sustained replay, top, four records of a        100%       100%         top ``order``
 channel in a row
-set end after the last beat, sustained          256       77 cycles    top ``workload``
+set end after the last beat, sustained          256        77 cycles    top ``workload``
 workload                                        cycles
-==============================================  ========  ===========  =======================
+==============================================  =========  ===========  =======================
