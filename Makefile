@@ -314,5 +314,10 @@ test-check-flow:
 	! python3 scripts/check_flow.py dipper_channel tests/cases/flow_bad_final --stage final --pending /dev/null
 	@echo "flow check refused tests/cases/flow_bad and flow_bad_final as it should"
 
-# everything that CI runs, the README's test command
-ci: bench unit-tests test-check-flow flow-ci-top check-flow equivalence-channel mutants
+# Everything that CI runs, the README's test command. Three jobs run side by side: the
+# sign-off function checks at four cores each and the layout at eight threads.
+CI_JOBS ?= 3
+CI_PARTS := bench unit-tests test-check-flow flow-ci-top check-flow equivalence-channel mutants
+
+ci:
+	$(MAKE) -j $(CI_JOBS) $(CI_PARTS)
