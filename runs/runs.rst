@@ -14,13 +14,15 @@ partition first placement    5d6da5f      detail place    -16.0     -268       +
                                                                                                                   square
 top first placement          57dd214      detail place    -3.6      -18.1      +8.1 ps   not run     n/a          62% of the L's free
                                                                                                                   area
-partition global route       uncommitted  global route    +14.1     0          +8.0 ps   8 edges     n/a          61.9%
+partition global route       work tree    global route    +14.1     0          +8.0 ps   8 edges     n/a          61.9%
                                                                                          (M6)
-partition memory pins        uncommitted  detail route,   +12.4     0          +8.1 ps   0           2627 pins    62.0%
+partition memory pins        work tree    detail route,   +12.4     0          +8.1 ps   0           2627 pins    62.0%
                                           stopped                                                    unreached
-partition stacked banks      uncommitted  detail route    +13.6     0          +8.1 ps   0           4 (M4        62.0%
+partition stacked banks      work tree    detail route    +13.6     0          +8.1 ps   0           4 (M4        62.0%
                                                                                                      spacing)
-partition first route        uncommitted  GDS             +18.7     0          +7.1 ps   0           0            62%
+partition first route        d15620e      GDS             +18.7     0          +7.1 ps   0           0            62%
+top on routed partition      f06e4b2      detail place    -6.9      -45.7      +7.5 ps   not run     n/a          62% of the L's free
+views                                                                                                             area
 ===========================  ===========  ==============  ========  =========  ========  ==========  ===========  ====================
 
 Records

@@ -48,3 +48,12 @@ Not run: clock tree, timing repair, routing, IR, fast-corner hold and equivalenc
 (three trials of equivalence ended without an answer). The partition views carry no clock
 tree, so their clock pin load and latency are estimates. The picture is
 ``dipper_siel_placed.png``.
+
+Placement on the routed partition's views
+-----------------------------------------
+
+With the views written from the routed partition (commit f06e4b2, record gates registering
+their start command), the same flow gave -6.9 ps of worst setup and -45.7 ps in total, all in
+the merge's release loop, from a deskewed bound register into the shown records. Hold is
++7.5 ps and SLVT 29.7% of the top's cells. A fresh clone reproduced these figures exactly.
+
