@@ -314,6 +314,9 @@ test-check-flow:
 	! python3 scripts/check_flow.py dipper_channel tests/cases/flow_bad_final --stage final --pending /dev/null
 	@echo "flow check refused tests/cases/flow_bad and flow_bad_final as it should"
 
+# A stage's DEF is written together with its database.
+%.def: %.odb ;
+
 # Everything that CI runs, the README's test command. Three jobs run side by side: the
 # sign-off function checks at four cores each and the layout at eight threads.
 CI_JOBS ?= 3
