@@ -77,15 +77,9 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=order",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=boundaries",
-      "+test=writes",
-      "+test=stall"
+      "+test=workload,order,sparse,boundaries,queue,writes",
+      "+test=random,partial +coefficients=perturbed",
+      "+test=stall,core_reset,reg_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -106,7 +106,7 @@ yet.
      - A disabled channel that receives no record never ends its set, so the merge hangs.
      - serious
      - ``CONTROL`` marks the channels in use. The merge ignores the others, whose streams stay closed.
-     - top ``random +seed=2``
+     - top ``partial``
    * - P6
      - After a register-port reset a new request can take the old access's late acknowledge and return stale data.
      - serious

@@ -13,6 +13,8 @@ module dipper_channel_tb;
   localparam int DRAIN_TIMEOUT = 40000;
   localparam int LINK_TIMEOUT = 2000;
   localparam int ERROR_LIMIT = 10;
+  localparam int MARK_LAG = 4;
+  localparam int MARK_RECORD = 64;
   localparam logic [31:0] COEF_WRITE_MASK = 32'h3F | (((32'd1 << LANES) - 1) << 8);
 
   real period_ns;
@@ -124,6 +126,10 @@ module dipper_channel_tb;
 
   entry_t expected [$];
 
+  // least last mark of each record in progress, or -1
+  bit progress_check;
+  longint least_mark [$];
+
   // Record source
 
   dipper_record plan [$];
@@ -169,7 +175,18 @@ module dipper_channel_tb;
     item.user = TAG_END;
     item.data = '0;
     expected.push_back(item);
+    least_mark.push_back(progress_check ? progress_bound(index, edges) : -1);
     records_started++;
+  endfunction
+
+  // In a record without edges the marks follow the detector, so the last one must come within
+  // MARK_LAG beats of the record's end. The first MARK_RECORD beats are left for the edges of the
+  // record before.
+  function automatic longint progress_bound(int index, logic [63:0] edges [$]);
+    if (edges.size() != 0 || plan[index].beats < MARK_RECORD) begin
+      return -1;
+    end
+    return 4096 * (8 * longint'(plan[index].beats - MARK_LAG) + 7);
   endfunction
 
   always @(posedge clk) begin
@@ -264,6 +281,13 @@ module dipper_channel_tb;
         high_fractions++;
       end
     end else begin
+      if (least_mark.size() != 0) begin
+        if (least_mark[0] >= 0 && mark_floor < least_mark[0]) begin
+          fail($sformatf("record %0d ended with its last mark at %0d, below %0d", records_ended,
+                         mark_floor, least_mark[0]));
+        end
+        void'(least_mark.pop_front());
+      end
       records_ended++;
       mark_floor = 0;
     end
@@ -487,6 +511,7 @@ module dipper_channel_tb;
       beat_next = 0;
     end
     expected.delete();
+    least_mark.delete();
     mark_floor = 0;
     response.delete();
     reset_done_seen = 0;
@@ -743,6 +768,30 @@ module dipper_channel_tb;
       release_hold();
     end
     wait_drained();
+
+    // One-cycle resets a growing number of cycles into the first burst after a reset, each
+    // followed at once by a burst that runs to its end. Both bursts start at the first formatter
+    // entry, so a window left over from before the reset would meet the new candidates' entries.
+    valid_pct = 100;
+    ready_pct = 100;
+    for (int round = 0; round < 16; round++) begin
+      apply_reset(1);
+      wait_reset_done();
+      write_level(setting);
+      add(burst_record(8, -3, 0, 4, rng));
+      release_hold();
+      while (!(plan_next == plan.size() - 1 && beat_next >= 1)) begin
+        @(posedge clk);
+      end
+      repeat (round) @(posedge clk);
+      $display("bench: one-cycle reset at record %0d beat %0d", plan_next, beat_next);
+      apply_reset(1);
+      wait_reset_done();
+      write_level(setting);
+      add(burst_record(8, -3, 0, 4, rng));
+      release_hold();
+      wait_drained();
+    end
     check_quiet_registers();
   endtask
 
@@ -803,6 +852,22 @@ module dipper_channel_tb;
     add(random_record(8, 10, 2, rng));
     release_hold();
     wait_drained();
+
+    // marks that follow the detector to the end of records with no late crossing
+    valid_pct = 100;
+    ready_pct = 100;
+    progress_check = 1;
+    add(flat_record(MARK_RECORD, 60));
+    add(random_record(40, 10, 30, rng));
+    add(flat_record(MARK_RECORD + 5, -60));
+    wait_drained();
+    hold_before(plan.size(), 0);
+    write_level(make_level(10, 0, 0));
+    add(random_record(MARK_RECORD, 10, 3, rng));
+    add(flat_record(MARK_RECORD, -40));
+    release_hold();
+    wait_drained();
+    progress_check = 0;
     check_quiet_registers();
   endtask
 
@@ -996,6 +1061,16 @@ module dipper_channel_tb;
     add(burst_record(24, 0, 0, 24, rng));
     add(burst_record(6, 0, 4, 2, rng));
     wait_drained();
+
+    // windows that read words from the write buffer, and lanes that fall behind and catch up
+    ready_pct = 100;
+    for (int r = 0; r < 4; r++) begin
+      add(revisit_record(200, 0, rng));
+    end
+    for (int r = 0; r < 48; r++) begin
+      add(backlog_record(160, 0, rng));
+    end
+    wait_drained();
     check_quiet_registers();
   endtask
 
@@ -1062,6 +1137,7 @@ module dipper_channel_tb;
     prev_valid = 0;
     prev_ready = 0;
     mark_floor = 0;
+    progress_check = 0;
     high_fractions = 0;
     edges_seen = 0;
     marks_seen = 0;

@@ -15,11 +15,16 @@ module dipper_siel_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int DRAIN_BOUND = 256;
   localparam int RESET_GRACE = 16;
+  localparam int SPARSE_BEATS = 256;
+  localparam int SPARSE_GAP = 40;
+  localparam int QUEUE_QUIET = 200;
+  localparam int STALL_START = 150;
   localparam real REG_PERIOD_NS = 10.0;
   localparam logic [31:0] SET_END = 32'h8000_0000;
 
   real period_ns;
   string test;
+  string coefficients;
   int seed;
 
   logic clk;
@@ -109,9 +114,11 @@ module dipper_siel_tb;
   initial begin
     period_ns = 0.714;
     test = "workload";
+    coefficients = "standard";
     seed = 1;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("coefficients=%s", coefficients));
     void'($value$plusargs("seed=%d", seed));
     clk = 0;
     forever #(period_ns / 2.0) clk = ~clk;
@@ -143,6 +150,7 @@ module dipper_siel_tb;
   // Register model
 
   dipper_coef_set lane_coef [CHANNELS][LANES];
+  logic [COEF_WORD_BITS-1:0] loaded_word [PHASES];
   logic [31:0] staged [CHANNELS][8];
   logic [31:0] coef_write_reg [CHANNELS];
   logic [31:0] level_reg [CHANNELS];
@@ -276,9 +284,13 @@ module dipper_siel_tb;
         end
       end
 
-      // offer the next beat, holding a beat that waits
-      if (!(rec_tvalid[c] && !rec_tready[c])) begin
-        if (!source_paused[c] && plan_next[c] < plan[c].size() &&
+      // offer the next beat, holding a beat that waits, or withdraw it in a core reset
+      if (source_paused[c]) begin
+        rec_tvalid[c] <= 0;
+        rec_tdata[c] <= '0;
+        rec_tlast[c] <= 0;
+      end else if (!(rec_tvalid[c] && !rec_tready[c])) begin
+        if (plan_next[c] < plan[c].size() &&
             !(plan_next[c] == hold_record[c] && beat_next[c] == hold_beat[c]) &&
             (valid_pct >= 100 || flow_rng.chance(valid_pct))) begin
           rec_tvalid[c] <= 1;
@@ -718,10 +730,36 @@ module dipper_siel_tb;
     reg_write(broadcast_address(CH_COEF_WRITE), {21'd0, mask, 2'd0, 6'(phase)});
   endtask
 
-  task automatic load_coefficients();
-    $display("bench: loading 64 phases by broadcast");
+  // The perturbed set moves every tap of the standard set by up to 48 codes, so that every
+  // coefficient bit toggles while most Newton steps still stay inside the sample interval.
+  function automatic void choose_coefficients();
+    dipper_random coef_rng;
+    int tap;
+    coef_rng = new(longint'(seed) + 2000);
     for (int p = 0; p < PHASES; p++) begin
-      broadcast_word(p, COEF_WORD[p], 3'b111);
+      loaded_word[p] = COEF_WORD[p];
+      if (coefficients == "perturbed") begin
+        for (int m = 0; m < 2 * TAPS; m++) begin
+          tap = int'($signed(COEF_WORD[p][COEF_BITS*m +: COEF_BITS])) + coef_rng.range(-48, 48);
+          tap = (tap > 511) ? 511 : (tap < -512) ? -512 : tap;
+          loaded_word[p][COEF_BITS*m +: COEF_BITS] = tap[COEF_BITS-1:0];
+        end
+      end
+    end
+  endfunction
+
+  task automatic load_coefficients();
+    choose_coefficients();
+    $display("bench: loading 64 phases of the %s set by broadcast", coefficients);
+    for (int p = 0; p < PHASES; p++) begin
+      broadcast_word(p, loaded_word[p], 3'b111);
+    end
+  endtask
+
+  // write every staged part of a word, without a coefficient write
+  task automatic stage_word(logic [COEF_WORD_BITS-1:0] word);
+    for (int i = 0; i < 8; i++) begin
+      reg_write(broadcast_address(CH_COEF_DATA0 + 8'(i)), word[32*i +: 32]);
     end
   endtask
 
@@ -939,7 +977,7 @@ module dipper_siel_tb;
   endtask
 
   task automatic bring_up();
-    $display("bench: test %s, seed %0d, clock %0.3f ns, LANES %0d", test, seed, period_ns,
+    $display("bench: tests %s, seed %0d, clock %0.3f ns, LANES %0d", test, seed, period_ns,
              LANES);
     #(7.0 * period_ns);
     core_reset_end();
@@ -954,14 +992,51 @@ module dipper_siel_tb;
     $display("bench: coefficients loaded at cycle %0d", cycle);
   endtask
 
-  task automatic finish_checks();
+  // name each test's figure after the test, the workload's alone without a prefix
+  task automatic finish_checks(string name);
     if (drain_applies) begin
-      $display("FIGURE drain_cycles %0d", drain_worst);
+      $display("FIGURE %sdrain_cycles %0d", (name == "workload") ? "" : {name, "_"}, drain_worst);
       if (!drain_checked) begin
         fail("bench: no set was eligible for the drain bound");
       end
     end
   endtask
+
+  // Run the next test from a core reset, which keeps the coefficients, so that a run loads them
+  // only once. The sources withdraw their beats while the core is in reset.
+  task automatic restart_block(string name);
+    $display("bench: core reset before test %s at cycle %0d", name, cycle);
+    source_paused = '1;
+    core_reset_begin();
+    wait_cycles(20);
+    for (int c = 0; c < CHANNELS; c++) begin
+      plan[c].delete();
+      plan_next[c] = 0;
+      beat_next[c] = 0;
+      hold_record[c] = -1;
+    end
+    core_reset_end();
+    source_paused = '0;
+    valid_pct = 100;
+    ready_pct = 100;
+    ready_stall = 0;
+    drain_applies = 0;
+    drain_checked = 0;
+    drain_worst = 0;
+    wait_started();
+  endtask
+
+  // split the test list at its commas
+  function automatic void split_tests(ref string names [$]);
+    int first = 0;
+    names.delete();
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == ",") begin
+        names.push_back(test.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
 
   // Tests
 
@@ -1029,6 +1104,47 @@ module dipper_siel_tb;
     check_quiet_registers();
   endtask
 
+  // The merge can release the dense channels' records only on the sparse channel's progress
+  // marks, since that channel rarely shows a record of its own.
+  task automatic test_sparse();
+    level_t setting;
+    int pct;
+    int offsets [$];
+    int fractions [$];
+    int sparse;
+    drain_applies = 1;
+    setting = make_level(4, 0, 1);
+    reg_write(broadcast_address(CH_LEVEL), level_to_reg(setting));
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_deskew(c, 28'((3 * c) * 4096 + 700 * c));
+    end
+    delays_from(0);
+
+    // each channel in turn has no crossing, then one crossing in every SPARSE_GAP beats
+    fractions = '{8, 24, 40, 56};
+    for (int r = 0; r < 2 * CHANNELS; r++) begin
+      sparse = r % CHANNELS;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (c != sparse) begin
+          add(c, workload_record(SPARSE_BEATS, 4, 1 + 2 * c));
+        end else if (r < CHANNELS) begin
+          add(c, flat_record(SPARSE_BEATS, 40));
+        end else begin
+          offsets = '{rng.range(0, 8 * SPARSE_GAP - 2)};
+          add(c, periodic_record(SPARSE_BEATS, 4, 8 * SPARSE_GAP, offsets, fractions, rng));
+        end
+      end
+    end
+    start(4'hF, no_discards);
+    wait_drained();
+    pct = throughput_pct(4'hF);
+    $display("FIGURE sparse_throughput_pct %0d", pct);
+    if (pct < 100) begin
+      fail($sformatf("throughput %0d%% with one sparse channel", pct));
+    end
+    check_quiet_registers();
+  endtask
+
   // random records on every channel in use, with level changes between records
   task automatic random_sets(int sets, bit [CHANNELS-1:0] channels);
     level_t setting;
@@ -1071,12 +1187,10 @@ module dipper_siel_tb;
     end
   endtask
 
-  task automatic test_random();
+  task automatic test_random(logic [3:0] use_mask);
     int discards [CHANNELS];
-    logic [3:0] use_mask;
     valid_pct = 75;
     ready_pct = 55;
-    use_mask = (seed % 2 == 0) ? 4'b1011 : 4'hF;
 
     // junk records in front, for the discard counts
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1102,6 +1216,63 @@ module dipper_siel_tb;
       end
     end
     expect_reg(REG_CONTROL, '1, control_reg, "CONTROL");
+  endtask
+
+  // Each channel in turn lets its lanes fall behind while its write stream runs on. Then the
+  // result queue is filled with the edge stream stalled, so that back-pressure reaches every
+  // channel, and drained under random edge_tready, each round from another pointer alignment.
+  task automatic test_queue();
+    longint last_beat;
+    reg_write(broadcast_address(CH_LEVEL), level_to_reg(make_level(0, 0, 1)));
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_deskew(c, 28'(rng.range(0, 8 * 4096)));
+    end
+    delays_from(0);
+    start(4'hF, no_discards);
+
+    // run bursts on one channel at a time
+    for (int r = 0; r < 12 * CHANNELS; r++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (c != r % CHANNELS) begin
+          add(c, flat_record(160, 30));
+        end else if (r < 2 * CHANNELS) begin
+          add(c, revisit_record(160, 0, rng));
+        end else begin
+          add(c, backlog_record(160, 0, rng));
+        end
+      end
+    end
+    wait_drained();
+    $display("bench: backlog records done at cycle %0d", cycle);
+
+    // fill and drain the queue
+    for (int round = 0; round < 3; round++) begin
+      ready_stall = 1;
+      for (int n = 0; n < 3 + round; n++) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          add(c, burst_record(rng.range(12, 24), 0, rng.range(0, 2), rng.range(6, 12), rng));
+          add(c, random_record(rng.range(4, 40), 0, rng.range(1, 6), rng));
+          add(c, walk_record(rng.range(4, 30), 0, rng.range(4, 30), rng));
+        end
+      end
+
+      // wait until no channel has taken a beat for a while
+      do begin
+        wait_cycles(50);
+        last_beat = 0;
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (last_take[c] > last_beat) begin
+            last_beat = last_take[c];
+          end
+        end
+      end while (cycle - last_beat < QUEUE_QUIET);
+      $display("bench: round %0d, channels held at records %0d %0d %0d %0d", round, plan_next[0],
+               plan_next[1], plan_next[2], plan_next[3]);
+      ready_stall = 0;
+      ready_pct = 20 + 15 * round;
+      wait_drained();
+    end
+    check_quiet_registers();
   endtask
 
   // keep every channel busy with records of a moderate edge rate
@@ -1224,7 +1395,7 @@ module dipper_siel_tb;
     if (data !== 32'hCAFE_0001) begin
       fail($sformatf("read after the register-port reset gives %h", data));
     end
-    reg_write(channel_address(1, CH_COEF_DATA0 + 8'd2), COEF_WORD[63][95:64]);
+    reg_write(channel_address(1, CH_COEF_DATA0 + 8'd2), loaded_word[63][95:64]);
 
     // a read, then another read of a different register at once after the reset
     reg_raise(0, REG_ID, '0);
@@ -1235,7 +1406,9 @@ module dipper_siel_tb;
       fail($sformatf("INFO after the register-port reset reads %h", data));
     end
 
-    // a slow coefficient write in the core when the reset comes
+    // A slow coefficient write in the core when the reset comes. Phase 63's word is staged
+    // again first, so the write changes nothing whether the core took it or not.
+    stage_word(loaded_word[63]);
     reg_raise(1, broadcast_address(CH_COEF_WRITE), {21'd0, 3'b111, 2'd0, 6'd63});
     repeat (2) @(negedge reg_clk);
     #0.9;
@@ -1244,9 +1417,41 @@ module dipper_siel_tb;
       fail($sformatf("LEVEL after the register-port reset reads %h", data));
     end
 
-    // the staged word of phase 63 was loaded last, so the write changed nothing
+    // a second reset at every point of the first one's flush handshake
+    for (int gap = 0; gap < 8; gap++) begin
+      reg_reset_pair(gap, (gap % 2 == 0) ? REG_ID : channel_address(gap / 2, CH_LEVEL), data);
+      if (data !== ((gap % 2 == 0) ? ID_VALUE : level_reg[gap / 2])) begin
+        fail($sformatf("read after two register-port resets %0d cycles apart gives %h", gap,
+                       data));
+      end
+    end
     wait_drained();
     check_quiet_registers();
+  endtask
+
+  // two short register-port resets, the second a number of reg_clk cycles after the first one
+  // ends, then a read raised in the first reg_clk cycle after it
+  task automatic reg_reset_pair(int gap, logic [15:0] address, output logic [31:0] data);
+    $display("bench: register-port resets %0d cycles apart at cycle %0d", gap, cycle);
+    reg_reset_window = 1;
+    reg_req <= 0;
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      @(negedge reg_clk);
+      reg_rst_n = 0;
+      @(posedge reg_clk);
+      #2.2;
+      reg_rst_n = 1;
+      if (pulse == 0) begin
+        repeat (gap) @(posedge reg_clk);
+      end
+    end
+    @(negedge reg_clk);
+    reg_we <= 0;
+    reg_addr <= address;
+    reg_req <= 1;
+    reg_reset_window = 0;
+    reg_wait_ack(data);
+    reg_drop();
   endtask
 
   // register-port reset, then a read raised in the first reg_clk cycle after it
@@ -1369,7 +1574,7 @@ module dipper_siel_tb;
 
     // rewrite the loaded coefficients under traffic
     for (int p = 0; p < PHASES; p += 9) begin
-      broadcast_word(p, COEF_WORD[p], 3'b111);
+      broadcast_word(p, loaded_word[p], 3'b111);
     end
 
     // a level write in mid-record applies from channel 1's next record
@@ -1406,7 +1611,7 @@ module dipper_siel_tb;
     // new words for some phases while every channel is idle
     coef_changing = 1;
     for (int p = 20; p < 44; p++) begin
-      broadcast_word(p, COEF_WORD[32], 3'b111);
+      broadcast_word(p, loaded_word[32], 3'b111);
     end
     coef_changing = 0;
     steady_records(6, 0);
@@ -1416,6 +1621,8 @@ module dipper_siel_tb;
 
   task automatic test_stall();
     dipper_crossing crossings [$];
+    int crossing_beats [$];
+    int dense_end;
     int position;
     int amplitude;
     longint stall_start;
@@ -1425,15 +1632,24 @@ module dipper_siel_tb;
     int discards [CHANNELS];
     reg_write(broadcast_address(CH_LEVEL), level_to_reg(make_level(0, 0, 1)));
 
-    // Channel 0 is held in mid-record, so that the merge holds back channel 1 at once. Channel 1
-    // has a crossing every 250 beats, so that its candidate queue holds few when the ring guard
-    // has to act. Its record outlasts the formatter and the top's buffers, with 24 records of
-    // room for the latter, and the ring, so that it can end in the stall only if no guard acts.
-    record_beats = 150 + 250 * (FORMAT_ENTRIES + 24) + RING_WORDS + 1000;
+    // Channel 0 is held in mid-record, so that the merge holds back channel 1 at once. After
+    // the stall begins, channel 1 has a crossing every two beats until the formatter is full,
+    // then one every 250 beats, so that its candidate queue holds few when the ring guard has to
+    // act. Its record outlasts the top's buffers, with 24 records of room, and the ring, so that
+    // it can end in the stall only if no guard acts.
+    dense_end = STALL_START + 10 + 2 * FORMAT_ENTRIES;
+    record_beats = dense_end + 250 * 24 + RING_WORDS + 1000;
     stall_cycles = record_beats + 500;
     add(0, workload_record(600, 0, 3));
-    for (int b = 7; b < record_beats; b += 250) begin
-      position = 64 * 8 * b + rng.range(1, 64);
+    crossing_beats.push_back(7);
+    for (int b = STALL_START + 10; b < dense_end; b += 2) begin
+      crossing_beats.push_back(b);
+    end
+    for (int b = dense_end + 250; b < record_beats; b += 250) begin
+      crossing_beats.push_back(b);
+    end
+    foreach (crossing_beats[i]) begin
+      position = 64 * 8 * crossing_beats[i] + rng.range(1, 64);
       amplitude = rng.range(20, 50);
       crossings.push_back(crossing_at(position, amplitude));
     end
@@ -1447,7 +1663,7 @@ module dipper_siel_tb;
     hold_before(0, 0, 100);
 
     // stall the edge stream for longer than channel 1 can run without its guard
-    while (beats_taken[1] < 150) begin
+    while (beats_taken[1] < STALL_START) begin
       @(posedge clk);
     end
     ready_stall = 1;
@@ -1468,6 +1684,8 @@ module dipper_siel_tb;
   endtask
 
   // Main
+
+  string names [$];
 
   initial begin
     rst_n = 0;
@@ -1526,18 +1744,28 @@ module dipper_siel_tb;
     end
 
     bring_up();
-    case (test)
-      "workload": test_workload();
-      "order": test_order();
-      "random": test_random();
-      "core_reset": test_core_reset();
-      "reg_reset": test_reg_reset();
-      "boundaries": test_boundaries();
-      "writes": test_writes();
-      "stall": test_stall();
-      default: fail($sformatf("bench: unknown test %s", test));
-    endcase
-    finish_checks();
+    split_tests(names);
+    foreach (names[i]) begin
+      if (i > 0) begin
+        restart_block(names[i]);
+      end
+      $display("bench: test %s at cycle %0d", names[i], cycle);
+      case (names[i])
+        "workload": test_workload();
+        "order": test_order();
+        "sparse": test_sparse();
+        "random": test_random(4'hF);
+        "partial": test_random(4'b1011);
+        "queue": test_queue();
+        "core_reset": test_core_reset();
+        "reg_reset": test_reg_reset();
+        "boundaries": test_boundaries();
+        "writes": test_writes();
+        "stall": test_stall();
+        default: fail($sformatf("bench: unknown test %s", names[i]));
+      endcase
+      finish_checks(names[i]);
+    end
 
     $display("bench: %0d records and %0d set ends checked", records_checked, set_ends_checked);
     if (set_ends_checked == 0) begin

@@ -214,6 +214,50 @@ package dipper_stim_pkg;
     return make_record(beats, level, 1, crossings, 50, 0, rng);
   endfunction
 
+  // A burst of eight crossings keeps the banks of its beat busy while the write stream comes
+  // round to them again, so that the word eight beats on waits in the write buffer until the
+  // crossing that follows reads it there. A period of 25 beats moves the burst through every bank.
+  function automatic dipper_record revisit_record(int beats, int level, dipper_random rng);
+    dipper_crossing crossings [$];
+    for (int beat = 1; beat + 11 < beats; beat += 25) begin
+      for (int j = 8 * beat; j < 8 * (beat + 1); j++) begin
+        crossings.push_back(crossing_at(64 * j + rng.range(16, 48), rng.range(20, 90)));
+      end
+      crossings.push_back(crossing_at(64 * (8 * (beat + 8) + rng.range(0, 7)) + rng.range(1, 63),
+                                      rng.range(20, 90)));
+      crossings.push_back(crossing_at(64 * (8 * (beat + 9) + rng.range(0, 3)) + rng.range(1, 63),
+                                      rng.range(20, 90)));
+    end
+    return make_record(beats, level, 1, crossings, 60, 3, rng);
+  endfunction
+
+  // single crossings every one to three beats and short bursts, so that the lanes fall behind
+  // and catch up again while the write stream runs on
+  function automatic dipper_record backlog_record(int beats, int level, dipper_random rng);
+    dipper_crossing crossings [$];
+    int every;
+    int burst_pct;
+    int burst_beats;
+    int beat;
+    every = rng.range(1, 3);
+    burst_pct = 10 * rng.range(1, 3);
+    burst_beats = rng.range(1, 2);
+    beat = 1;
+    while (beat < beats - 10) begin
+      if (rng.chance(burst_pct)) begin
+        for (int j = 8 * beat; j < 8 * (beat + burst_beats); j++) begin
+          crossings.push_back(crossing_at(64 * j + rng.range(16, 48), rng.range(20, 90)));
+        end
+        beat += burst_beats;
+      end else begin
+        crossings.push_back(crossing_at(64 * (8 * beat + rng.range(0, 7)) + rng.range(1, 63),
+                                        rng.range(20, 90)));
+        beat += every;
+      end
+    end
+    return make_record(beats, level, 1, crossings, 60, 3, rng);
+  endfunction
+
   // crossings at fixed offsets of every period, for the sustained workloads
   function automatic dipper_record periodic_record(int beats, int level, int period,
                                                    int offsets [$], int fractions [$],
