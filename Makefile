@@ -130,6 +130,10 @@ $(CHANNEL)/final.gds: $(CHANNEL)/final.def $(MACRO_LIST)
 	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(CHANNEL)/final_gds.log
 	! grep -q ERROR $(CHANNEL)/final_gds.log
 
+# final netlist, for simulation, flat timing and hand-off
+$(CHANNEL)/final.v: $(CHANNEL)/final.odb flow/write_netlist.tcl
+	$(CHANNEL_ENV) $(call layout_stage,flow/write_netlist.tcl,$(CHANNEL)/final_netlist.log)
+
 # picture of the routed partition
 $(CHANNEL)/dipper_channel_routed.png: $(CHANNEL)/final.def flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CHANNEL)/final.def PICTURE_FILE=$@ \
