@@ -23,6 +23,7 @@ partition stacked banks      work tree    detail route    +13.6     0          +
 partition first route        d15620e      GDS             +18.7     0          +7.1 ps   0           0            62%
 top on routed partition      f06e4b2      detail place    -6.9      -45.7      +7.5 ps   not run     n/a          62% of the L's free
 views                                                                                                             area
+partition whole sign-off     557eb6b      GDS             +18.7     0          +7.1 ps   0           0            62%
 ===========================  ===========  ==============  ========  =========  ========  ==========  ===========  ====================
 
 Records
@@ -34,3 +35,5 @@ Records
 * ``partition_route_access.rst``: the partition's first routes, the M6 capacity cut and the
   memory places that the router needs.
 * ``partition_first_route.rst``: the partition routed to GDS, with sign-off's timing.
+* ``partition_signoff.rst``: the first whole sign-off run on the routed partition, with its
+  power and IR drop.
