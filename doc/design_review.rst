@@ -76,16 +76,16 @@ yet.
      - At 50 um bumps the top's SRAM current alone uses 2.0% of IR drop, while the partition needs 0.2 to 0.5%.
      - moderate
      - The 3% is shared as 0.5% in the partition and 2.5% at the top, with bumps on a 40 um pitch for each rail.
-     - not run yet
+     - partition IR check in ``runs/partition_signoff.rst``: 0.80%, open; top not run yet
    * - R13
      - Sign-off adds ``macro_mw`` to the macro Liberty's own power, which already counts about 3.8 mW a clock pin.
      - moderate
      - Sign-off gets a run-time copy of each macro Liberty without power tables.
-     - not run yet
+     - partition power in ``runs/partition_signoff.rst``: the memories give 61.10 mW, their figures alone
    * - P1
      - Four records of one channel in a row in merged order, released one a channel a cycle, give 16 records in 12 cycles against 8, so replay falls to 67%.
-     - serious c
-     - The merge releases up to four records a cycle from any mix of hannels, all four from one channel too.
+     - serious
+     - The merge releases up to four records a cycle from any mix of channels, all four from one channel too.
      - top ``order``, FIGURE order_throughput_pct 100
    * - P2
      - Dropping beats up to the next ``rec_tlast`` after a core reset leaves channels one record apart when the reset came between one channel's record end and another's.
