@@ -225,6 +225,20 @@ $(TOP)/4_global_place.odb: $(TOP)/3_grid.odb flow/global_place.tcl flow/scan_sti
 $(TOP)/5_detail_place.odb: $(TOP)/4_global_place.odb flow/detail_place.tcl flow/report_place.tcl
 	$(TOP_ENV) $(call layout_stage,flow/detail_place.tcl,$(TOP)/5_detail_place.log)
 
+# Clock tree and global routing of the top, each stage from the database of the one before.
+TOP_ROUTE_ENV := $(TOP_ENV) FLOW_HOOKS=$(LAYOUT_HOOKS)
+TOP_ROUTE_INPUTS := flow/corners.tcl flow/dipper_siel.cfg.tcl $(LAYOUT_HOOKS) $(CHANNEL_VIEWS)
+
+.PHONY: top-cts top-global-route
+top-cts: $(TOP)/6_cts.odb
+top-global-route: $(TOP)/7_global_route.odb
+
+$(TOP)/6_cts.odb: $(TOP)/5_detail_place.odb flow/cts.tcl $(TOP_ROUTE_INPUTS)
+	$(TOP_ROUTE_ENV) $(call layout_stage,flow/cts.tcl,$(TOP)/6_cts.log)
+
+$(TOP)/7_global_route.odb: $(TOP)/6_cts.odb flow/global_route.tcl $(TOP_ROUTE_INPUTS)
+	$(TOP_ROUTE_ENV) $(call layout_stage,flow/global_route.tcl,$(TOP)/7_global_route.log)
+
 # placed timing again in func mode, and in shift mode into a folder of its own
 top-report: $(TOP)/5_detail_place.odb
 	$(TOP_ENV) $(call layout_stage,flow/report_place.tcl,$(TOP)/report_place.log)

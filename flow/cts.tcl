@@ -10,13 +10,16 @@ set block [ord::get_db_block]
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $cts_macro_masters} continue
-    set pin [$inst findITerm $cts_macro_clock_pin]
-    set net [$pin getNet]
-    if {$net eq "NULL"} {
-        error "cts: [$inst getName] has no clock net"
+    foreach pin_name $cts_macro_clock_pins {
+        set pin [$inst findITerm $pin_name]
+        if {$pin eq "NULL"} continue
+        set net [$pin getNet]
+        if {$net eq "NULL"} {
+            error "cts: [$inst getName]/$pin_name has no clock net"
+        }
+        lappend macro_clocks [list $pin [$net getName]]
+        $pin disconnect
     }
-    lappend macro_clocks [list $pin [$net getName]]
-    $pin disconnect
 }
 puts "cts: took [llength $macro_clocks] memory clock pins off the clock"
 
@@ -83,7 +86,7 @@ foreach entry $macro_clocks {
     }
     lassign $best net driver
     $pin connect $net
-    puts [format "cts: %s clock on %s, %.1f um from %s" [[$pin getInst] getName] [$net getName] \
+    puts [format "cts: %s/%s on %s, %.1f um from %s" [[$pin getInst] getName] [[$pin getMTerm] getName] [$net getName] \
         [expr {$best_distance / 1000.0}] [$driver getName]]
 }
 
@@ -96,6 +99,9 @@ report_clock_skew
 report_stage tree
 
 # repair limits, setup and hold at both corners, then legalize
+if {[info exists repair_dont_use]} {
+    set_dont_use $repair_dont_use
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

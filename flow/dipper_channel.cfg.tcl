@@ -84,7 +84,7 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_wire_layer M5
 set cts_max_skew 25.0
 set cts_macro_masters [list $bank_master $coef_master]
-set cts_macro_clock_pin clk
+set cts_macro_clock_pins {clk}
 
 # Timing repair after the tree, both corners. The hold margin covers the 4 to 6 ps by which
 # flat timing at the top reads hold inside a block worse than the block alone.

@@ -161,3 +161,32 @@ set place_anchors [list [list chan3_link \
 # placement
 set place_density 0.60
 set routing_layers M1-M7
+
+# Clock tree: LVT buffers on estimated M5 wires. The register files' clock pins are hung on
+# the register tree after it is built, as in the partition. The partitions' clock pins stay
+# sinks of the tree, which reads their insertion delay from the partition's timing view.
+set cts_wire_layer M5
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_max_skew 25.0
+set cts_macro_masters [list $queue_master]
+set cts_macro_clock_pins {rclk wclk}
+
+# Timing repair after the tree, both corners. Repair takes no SLVT cell at the top, because
+# with SLVT free it swapped 28,000 cells and left 37% of them SLVT, against the 28% limit.
+set repair_dont_use {*_ASAP7_75t_SL}
+set setup_margin 5.0
+set hold_margin 8.0
+
+# Routing: signals on M2 to M7, since the partitions use M1 to M6 under their outline and
+# M8 and M9 carry the bump mesh. Clocks from M4.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustment 0.25
+set layer_adjustments {}
+
+# finish: fill of each threshold voltage
+set filler_masters {}
+foreach vt {L R SL} {
+    lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
