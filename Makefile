@@ -342,3 +342,4 @@ CI_PARTS := bench unit-tests test-check-flow flow-ci-top check-flow equivalence-
 
 ci:
 	$(MAKE) -j $(CI_JOBS) $(CI_PARTS)
+include tests/netlist/netlist.mk
