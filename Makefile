@@ -239,6 +239,10 @@ $(TOP)/6_cts.odb: $(TOP)/5_detail_place.odb flow/cts.tcl $(TOP_ROUTE_INPUTS)
 $(TOP)/7_global_route.odb: $(TOP)/6_cts.odb flow/global_route.tcl $(TOP_ROUTE_INPUTS)
 	$(TOP_ROUTE_ENV) $(call layout_stage,flow/global_route.tcl,$(TOP)/7_global_route.log)
 
+# final netlist of the top, once the top is routed
+$(TOP)/final.v: $(TOP)/final.odb flow/write_netlist.tcl
+	$(TOP_ENV) $(call layout_stage,flow/write_netlist.tcl,$(TOP)/final_netlist.log)
+
 # placed timing again in func mode, and in shift mode into a folder of its own
 top-report: $(TOP)/5_detail_place.odb
 	$(TOP_ENV) $(call layout_stage,flow/report_place.tcl,$(TOP)/report_place.log)
@@ -338,8 +342,9 @@ test-check-flow:
 # Everything that CI runs, the README's test command. Three jobs run side by side: the
 # sign-off function checks at four cores each and the layout at eight threads.
 CI_JOBS ?= 3
-CI_PARTS := bench unit-tests test-check-flow flow-ci-top check-flow equivalence-channel mutants
+CI_PARTS := bench unit-tests test-check-flow test-check-flat flow-ci-top check-flow equivalence-channel mutants
 
 ci:
 	$(MAKE) -j $(CI_JOBS) $(CI_PARTS)
 include tests/netlist/netlist.mk
+include flow/flat.mk
