@@ -97,7 +97,8 @@ module dipper_edge_output (
   // the buffer's load enables and its registered ready, because the port register
   // must change in the cycle after a beat is taken.
   dipper_skid_buffer #(
-    .WIDTH (261)
+    .WIDTH        (261),
+    .CONTROL_BITS (1)
   ) u_skid (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -1,7 +1,10 @@
 // Two-entry skid buffer
 
 module dipper_skid_buffer #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  // The top CONTROL_BITS of a beat are control, such as a stream's last flag: in the output
+  // entry they reset to zero, so that the port is never unknown after reset.
+  parameter int CONTROL_BITS = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -56,8 +59,30 @@ module dipper_skid_buffer #(
     .gated_clk   (main_clk)
   );
 
+  localparam int DATA_BITS = WIDTH - CONTROL_BITS;
+
+  logic [DATA_BITS-1:0] out_payload;
+
   always_ff @(posedge main_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
+    out_payload <= skid_valid ? skid_data[DATA_BITS-1:0] : in_data[DATA_BITS-1:0];
+  end
+
+  // The control bits load on the free clock with the same enable, since a gated clock
+  // does not run while the reset holds the load enables low.
+  if (CONTROL_BITS > 0) begin : g_control
+    logic [CONTROL_BITS-1:0] out_control;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_control <= '0;
+      end else if (main_load) begin
+        out_control <= skid_valid ? skid_data[WIDTH-1:DATA_BITS] : in_data[WIDTH-1:DATA_BITS];
+      end
+    end
+
+    assign out_data = {out_control, out_payload};
+  end else begin : g_no_control
+    assign out_data = out_payload;
   end
 
   // park a beat that the output could not take
