@@ -27,6 +27,13 @@ foreach {scene corner} {slow SS fast FF} {
     foreach row $macro_rows {
         read_liberty -corner $scene [lindex [split $row "\t"] 2]
     }
+
+    # hardened blocks by their own view of this corner
+    if {[info exists block_views]} {
+        foreach {block view_dir} $block_views {
+            read_liberty -corner $scene $view_dir/${block}_$scene.lib
+        }
+    }
 }
 
 # tool layer: extra options of the tools' own, where the make include names a file
