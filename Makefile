@@ -229,15 +229,42 @@ $(TOP)/5_detail_place.odb: $(TOP)/4_global_place.odb flow/detail_place.tcl flow/
 TOP_ROUTE_ENV := $(TOP_ENV) FLOW_HOOKS=$(LAYOUT_HOOKS)
 TOP_ROUTE_INPUTS := flow/corners.tcl flow/dipper_siel.cfg.tcl $(LAYOUT_HOOKS) $(CHANNEL_VIEWS)
 
-.PHONY: top-cts top-global-route
+.PHONY: top-cts top-global-route top-route top-final top-routed-picture
 top-cts: $(TOP)/6_cts.odb
 top-global-route: $(TOP)/7_global_route.odb
+top-route: $(TOP)/8_detail_route.odb
+top-final: $(TOP)/final.gds $(TOP)/dipper_siel_routed.png
 
 $(TOP)/6_cts.odb: $(TOP)/5_detail_place.odb flow/cts.tcl $(TOP_ROUTE_INPUTS)
 	$(TOP_ROUTE_ENV) $(call layout_stage,flow/cts.tcl,$(TOP)/6_cts.log)
 
 $(TOP)/7_global_route.odb: $(TOP)/6_cts.odb flow/global_route.tcl $(TOP_ROUTE_INPUTS)
 	$(TOP_ROUTE_ENV) $(call layout_stage,flow/global_route.tcl,$(TOP)/7_global_route.log)
+
+$(TOP)/8_detail_route.odb: $(TOP)/7_global_route.odb flow/detail_route.tcl $(TOP_ROUTE_INPUTS)
+	$(TOP_ROUTE_ENV) $(call layout_stage,flow/detail_route.tcl,$(TOP)/8_detail_route.log)
+
+$(TOP)/final.odb $(TOP)/final.def &: $(TOP)/8_detail_route.odb flow/finish.tcl $(TOP_ROUTE_INPUTS)
+	$(TOP_ROUTE_ENV) $(call layout_stage,flow/finish.tcl,$(TOP)/9_finish.log)
+
+# Stream the top with the partition's own GDS in place of its abstract. The register files
+# have no layout in the kit either.
+TOP_LEFS = $(CHANNEL_LEFS) $(VIEWS)/dipper_channel.lef
+TOP_GDS = $(CHANNEL_GDS) $(CHANNEL)/final.gds
+
+$(TOP)/final.gds: $(TOP)/final.def $(CHANNEL)/final.gds $(VIEWS)/dipper_channel.lef $(MACRO_LIST)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	    --output $(TOP)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=dipper_siel -rd in_def=$(TOP)/final.def \
+	    -rd in_files="$(TOP_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/final_gds.log
+	! grep -q ERROR $(TOP)/final_gds.log
+
+# picture of the routed top
+$(TOP)/dipper_siel_routed.png: $(TOP)/final.def flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/final.def PICTURE_FILE=$@ PICTURE_LEF=$(VIEWS)/dipper_channel.lef \
+	    openroad -no_splash -exit flow/layout_picture.tcl 2>&1 | tail -5
+top-routed-picture: $(TOP)/dipper_siel_routed.png
 
 # final netlist of the top, once the top is routed
 $(TOP)/final.v: $(TOP)/final.odb flow/write_netlist.tcl
