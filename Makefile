@@ -266,6 +266,22 @@ $(TOP)/dipper_siel_routed.png: $(TOP)/final.def flow/layout_picture.tcl
 	    openroad -no_splash -exit flow/layout_picture.tcl 2>&1 | tail -5
 top-routed-picture: $(TOP)/dipper_siel_routed.png
 
+# Bump feed points of the top's IR analysis, in the sign-off configuration. The check fails
+# when the routed top's supply pins no longer match them.
+.PHONY: bump-sources check-bump-sources test-bump-sources
+bump-sources: $(TOP)/final.def
+	python3 scripts/bump_sources.py $< signoff/dipper_siel.toml
+
+check-bump-sources: $(TOP)/final.def
+	python3 scripts/bump_sources.py $< signoff/dipper_siel.toml --check
+
+test-bump-sources:
+	mkdir -p $(BUILD)/flow-scratch
+	! python3 scripts/bump_sources.py tests/cases/bump_bad/no_vss.def signoff/dipper_siel.toml --check \
+	    2>&1 | tee $(BUILD)/flow-scratch/bump_sources_test.log
+	grep -q "has no M9 pin shapes on VSS" $(BUILD)/flow-scratch/bump_sources_test.log
+	@echo "bump feed point check refused tests/cases/bump_bad/no_vss.def as it should"
+
 # final netlist of the top, once the top is routed
 $(TOP)/final.v: $(TOP)/final.odb flow/write_netlist.tcl
 	$(TOP_ENV) $(call layout_stage,flow/write_netlist.tcl,$(TOP)/final_netlist.log)

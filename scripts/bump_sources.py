@@ -1,0 +1,122 @@
+#!/usr/bin/env python3
+"""Bump feed points of the top's supplies"""
+
+import argparse
+import re
+import sys
+
+BEGIN = "# bump feed points: begin"
+END = "# bump feed points: end"
+
+
+def fail(message):
+    print(f"bump_sources: FAIL, {message}")
+    sys.exit(1)
+
+
+def read_straps(def_path, layer):
+    """Return {net: [(x, y_low, y_high)]} in um for the supply pins' upright shapes on layer."""
+    try:
+        text = open(def_path).read()
+    except OSError as error:
+        fail(f"cannot read {def_path}: {error}")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    if not units or not pins:
+        fail(f"{def_path} has no UNITS or PINS section")
+    scale = float(units.group(1))
+
+    straps = {}
+    for block in re.split(r"\n\s*- ", pins.group(1)):
+        header = re.match(r"(\S+) \+ NET (\S+) \+ SPECIAL", block.strip())
+        if not header:
+            continue
+        net = header.group(2)
+        placed = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", block)
+        if not placed:
+            fail(f"supply pin {header.group(1)} has no fixed place")
+        if placed.group(3) != "N":
+            fail(f"supply pin {header.group(1)} has orientation {placed.group(3)}, only N is read")
+        origin_x, origin_y = int(placed.group(1)), int(placed.group(2))
+        for x0, y0, x1, y1 in re.findall(
+                rf"\+ LAYER {layer} \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block):
+            x0, y0, x1, y1 = (int(value) for value in (x0, y0, x1, y1))
+            if x1 - x0 >= y1 - y0:
+                fail(f"{net} has a {layer} pin shape that is not upright")
+            straps.setdefault(net, []).append(
+                ((origin_x + (x0 + x1) / 2) / scale, (origin_y + y0) / scale, (origin_y + y1) / scale))
+    return straps
+
+
+def feed_points(straps, first_row, pitch, pad, step):
+    """Points on each strap under the bump pads of one rail, rows on the given pitch."""
+    points = []
+    half = pad / 2
+    offsets = [-half + index * step for index in range(int(round(pad / step)) + 1)]
+    for x, low, high in sorted(straps):
+        row = first_row
+        while row + half <= high:
+            if row - half >= low:
+                points.extend((x, round(row + offset, 3)) for offset in offsets)
+            row += pitch
+    return points
+
+
+def render(def_path, sources, pad, pitch):
+    lines = [
+        BEGIN,
+        f"# Written by scripts/bump_sources.py from {def_path}: a {pad:g} um pad on each rail's M9",
+        f"# straps every {pitch:g} um, the two rails' rows half a pitch apart, fed at points along the",
+        "# strap under each pad. Run 'make bump-sources' after the top grid changes.",
+    ]
+    for net, points in sources.items():
+        body = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
+        lines.append(f"power.sources.{net} = [{body}]")
+    lines.append(END)
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_path")
+    parser.add_argument("config")
+    parser.add_argument("--pitch", type=float, default=40.0)
+    parser.add_argument("--pad", type=float, default=16.0)
+    parser.add_argument("--step", type=float, default=4.0)
+    parser.add_argument("--check", action="store_true", help="fail if the configuration's block differs")
+    args = parser.parse_args()
+
+    print(f"bump_sources: reading M9 supply pins of {args.def_path}")
+    straps = read_straps(args.def_path, "M9")
+    sources = {}
+    for net, first_row in (("VDD", args.pitch / 2), ("VSS", args.pitch)):
+        if not straps.get(net):
+            fail(f"{args.def_path} has no M9 pin shapes on {net}")
+        points = feed_points(straps[net], first_row, args.pitch, args.pad, args.step)
+        if not points:
+            fail(f"no bump of {net} fits on its straps")
+        sources[net] = points
+        pads = len(points) // (int(round(args.pad / args.step)) + 1)
+        print(f"bump_sources: {net} {len(straps[net])} straps, {pads} bumps, {len(points)} feed points")
+
+    try:
+        text = open(args.config).read()
+    except OSError as error:
+        fail(f"cannot read {args.config}: {error}")
+    block = re.compile(rf"^{re.escape(BEGIN)}\n.*?^{re.escape(END)}\n", re.S | re.M)
+    if len(block.findall(text)) != 1:
+        fail(f"{args.config} needs exactly one block between '{BEGIN}' and '{END}'")
+    new_block = render(args.def_path, sources, args.pad, args.pitch)
+    current = block.search(text).group(0)
+    if args.check:
+        if current != new_block:
+            fail(f"the feed points in {args.config} differ from {args.def_path}: run make bump-sources")
+        print(f"bump_sources: {args.config} matches {args.def_path}")
+        return
+    with open(args.config, "w") as output:
+        output.write(block.sub(lambda match: new_block, text, count=1))
+    print(f"bump_sources: wrote the feed points into {args.config}")
+
+
+if __name__ == "__main__":
+    main()
