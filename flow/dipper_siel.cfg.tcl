@@ -54,7 +54,12 @@ set queue_channel 15.12
 # Start the west column at 8.964 um, where the rows beside both columns begin and end between
 # two M5 strap pairs. A row that ends under a pair loses the pair's rail vias.
 set queue_x0 8.964
-set queue_y0 [snap_up [expr {($north_y - 4 * $queue_height) / 2}] $row_height]
+
+# Start the columns on a multiple of 2.16 um, the least common multiple of the row height and
+# M4's 48 nm track pitch. The register files' M4 pins then lie on tracks, which the router
+# needs to reach them, and each file still starts on a row edge.
+set queue_y_grid 2.16
+set queue_y0 [snap_up [expr {($north_y - 4 * $queue_height) / 2}] $queue_y_grid]
 set queue_columns [list \
     [list $queue_x0 MY] \
     [list [expr {$queue_x0 + $queue_width + $queue_channel}] MY]]
