@@ -32,9 +32,29 @@ puts "finish: wrote $out_dir/final.odb and final.def"
 set drc_file [file normalize $out_dir/reports/final_drc.rpt]
 drt::check_drc -output_file $drc_file
 set channel [open $drc_file r]
-set markers [regexp -all {violation type} [read $channel]]
+set drc_text [read $channel]
 close $channel
+set markers [regexp -all {violation type} $drc_text]
 puts "finish: the router's checker found $markers markers"
+
+# Count apart the markers between a port and the die's notch. The checker reads the notch of
+# a polygon die as an obstruction, so every pin that touches a notch edge gets a short and an
+# end-of-line marker there, with no metal beyond the edge.
+set notch_markers 0
+if {[info exists notch_x]} {
+    set block [ord::get_db_block]
+    set pattern {violation type: (\S+)\s+srcs: net:(\S+) obstruction:\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
+    foreach {match type net x0 y0 x1 y1} [regexp -all -inline $pattern $drc_text] {
+        if {[$block findBTerm $net] eq "NULL"} continue
+        set on_west [expr {abs($x0 - $notch_x) < 0.005 && abs($x1 - $notch_x) < 0.005 && $y1 <= $notch_y}]
+        set on_north [expr {abs($y0 - $notch_y) < 0.005 && abs($y1 - $notch_y) < 0.005 && $x0 >= $notch_x}]
+        if {$on_west || $on_north} {
+            incr notch_markers
+        }
+    }
+    puts "finish: $notch_markers markers lie between ports and the notch"
+    set markers [expr {$markers - $notch_markers}]
+}
 
 # final timing on extracted wires at both corners
 extract_stage final
@@ -75,6 +95,7 @@ foreach line [list \
     "setup_wns_ps [format %.1f [expr {min([worst_slack -max -corner slow], [worst_slack -max -corner fast])}]]" \
     "hold_wns_ps [format %.1f [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]]" \
     "router_markers $markers" \
+    "notch_port_markers $notch_markers" \
     "antenna_violations $antennas" \
     "unrouted_nets $unrouted" \
     "cells $cell_total" \
