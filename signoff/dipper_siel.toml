@@ -4,7 +4,7 @@ include = "signoff/dipper_siel.limits.toml"
 design = "designs/dipper_siel.json"
 
 # bump feed points: begin
-# Written by scripts/bump_sources.py from build/dipper_siel/6_cts.def: a 16 um pad on each rail's M9
+# Written by scripts/bump_sources.py from build/dipper_siel/final.def: a 16 um pad on each rail's M9
 # straps every 40 um, the two rails' rows half a pitch apart, fed at points along the
 # strap under each pad. Run 'make bump-sources' after the top grid changes.
 power.sources.VDD = [["M9", 31.080, 12.000], ["M9", 31.080, 16.000], ["M9", 31.080, 20.000], ["M9", 31.080, 24.000], ["M9", 31.080, 28.000], ["M9", 31.080, 52.000], ["M9", 31.080, 56.000], ["M9", 31.080, 60.000], ["M9", 31.080, 64.000], ["M9", 31.080, 68.000], ["M9", 31.080, 92.000], ["M9", 31.080, 96.000], ["M9", 31.080, 100.000], ["M9", 31.080, 104.000], ["M9", 31.080, 108.000], ["M9", 31.080, 132.000], ["M9", 31.080, 136.000], ["M9", 31.080, 140.000], ["M9", 31.080, 144.000], ["M9", 31.080, 148.000], ["M9", 31.080, 172.000], ["M9", 31.080, 176.000], ["M9", 31.080, 180.000], ["M9", 31.080, 184.000], ["M9", 31.080, 188.000], ["M9", 31.080, 212.000], ["M9", 31.080, 216.000], ["M9", 31.080, 220.000], ["M9", 31.080, 224.000], ["M9", 31.080, 228.000], ["M9", 31.080, 252.000], ["M9", 31.080, 256.000], ["M9", 31.080, 260.000], ["M9", 31.080, 264.000], ["M9", 31.080, 268.000], ["M9", 31.080, 292.000], ["M9", 31.080, 296.000], ["M9", 31.080, 300.000], ["M9", 31.080, 304.000], ["M9", 31.080, 308.000], ["M9", 31.080, 332.000], ["M9", 31.080, 336.000], ["M9", 31.080, 340.000], ["M9", 31.080, 344.000], ["M9", 31.080, 348.000], ["M9", 31.080, 372.000], ["M9", 31.080, 376.000], ["M9", 31.080, 380.000], ["M9", 31.080, 384.000], ["M9", 31.080, 388.000], ["M9", 71.080, 12.000], ["M9", 71.080, 16.000], ["M9", 71.080, 20.000], ["M9", 71.080, 24.000], ["M9", 71.080, 28.000], ["M9", 71.080, 52.000], ["M9", 71.080, 56.000], ["M9", 71.080, 60.000], ["M9", 71.080, 64.000], ["M9", 71.080, 68.000], ["M9", 71.080, 92.000], ["M9", 71.080, 96.000], ["M9", 71.080, 100.000], ["M9", 71.080, 104.000], ["M9", 71.080, 108.000], ["M9", 71.080, 132.000], ["M9", 71.080, 136.000], ["M9", 71.080, 140.000], ["M9", 71.080, 144.000], ["M9", 71.080, 148.000], ["M9", 71.080, 172.000], ["M9", 71.080, 176.000], ["M9", 71.080, 180.000], ["M9", 71.080, 184.000], ["M9", 71.080, 188.000], ["M9", 71.080, 212.000], ["M9", 71.080, 216.000], ["M9", 71.080, 220.000], ["M9", 71.080, 224.000], ["M9", 71.080, 228.000], ["M9", 71.080, 252.000], ["M9", 71.080, 256.000], ["M9", 71.080, 260.000], ["M9", 71.080, 264.000], ["M9", 71.080, 268.000], ["M9", 71.080, 292.000], ["M9", 71.080, 296.000], ["M9", 71.080, 300.000], ["M9", 71.080, 304.000], ["M9", 71.080, 308.000], ["M9", 71.080, 332.000], ["M9", 71.080, 336.000], ["M9", 71.080, 340.000], ["M9", 71.080, 344.000], ["M9", 71.080, 348.000], ["M9", 71.080, 372.000], ["M9", 71.080, 376.000], ["M9", 71.080, 380.000], ["M9", 71.080, 384.000], ["M9", 71.080, 388.000], ["M9", 111.080, 12.000], ["M9", 111.080, 16.000], ["M9", 111.080, 20.000], ["M9", 111.080, 24.000], ["M9", 111.080, 28.000], ["M9", 111.080, 52.000], ["M9", 111.080, 56.000], ["M9", 111.080, 60.000], ["M9", 111.080, 64.000], ["M9", 111.080, 68.000], ["M9", 111.080, 92.000], ["M9", 111.080, 96.000], ["M9", 111.080, 100.000], ["M9", 111.080, 104.000], ["M9", 111.080, 108.000], ["M9", 111.080, 132.000], ["M9", 111.080, 136.000], ["M9", 111.080, 140.000], ["M9", 111.080, 144.000], ["M9", 111.080, 148.000], ["M9", 111.080, 172.000], ["M9", 111.080, 176.000], ["M9", 111.080, 180.000], ["M9", 111.080, 184.000], ["M9", 111.080, 188.000], ["M9", 111.080, 212.000], ["M9", 111.080, 216.000], ["M9", 111.080, 220.000], ["M9", 111.080, 224.000], ["M9", 111.080, 228.000], ["M9", 111.080, 252.000], ["M9", 111.080, 256.000], ["M9", 111.080, 260.000], ["M9", 111.080, 264.000], ["M9", 111.080, 268.000], ["M9", 111.080, 292.000], ["M9", 111.080, 296.000], ["M9", 111.080, 300.000], ["M9", 111.080, 304.000], ["M9", 111.080, 308.000], ["M9", 111.080, 332.000], ["M9", 111.080, 336.000], ["M9", 111.080, 340.000], ["M9", 111.080, 344.000], ["M9", 111.080, 348.000], ["M9", 111.080, 372.000], ["M9", 111.080, 376.000], ["M9", 111.080, 380.000], ["M9", 111.080, 384.000], ["M9", 111.080, 388.000], ["M9", 151.080, 12.000], ["M9", 151.080, 16.000], ["M9", 151.080, 20.000], ["M9", 151.080, 24.000], ["M9", 151.080, 28.000], ["M9", 151.080, 52.000], ["M9", 151.080, 56.000], ["M9", 151.080, 60.000], ["M9", 151.080, 64.000], ["M9", 151.080, 68.000], ["M9", 151.080, 92.000], ["M9", 151.080, 96.000], ["M9", 151.080, 100.000], ["M9", 151.080, 104.000], ["M9", 151.080, 108.000], ["M9", 151.080, 132.000], ["M9", 151.080, 136.000], ["M9", 151.080, 140.000], ["M9", 151.080, 144.000], ["M9", 151.080, 148.000], ["M9", 151.080, 172.000], ["M9", 151.080, 176.000], ["M9", 151.080, 180.000], ["M9", 151.080, 184.000], ["M9", 151.080, 188.000], ["M9", 151.080, 212.000], ["M9", 151.080, 216.000], ["M9", 151.080, 220.000], ["M9", 151.080, 224.000], ["M9", 151.080, 228.000], ["M9", 151.080, 252.000], ["M9", 151.080, 256.000], ["M9", 151.080, 260.000], ["M9", 151.080, 264.000], ["M9", 151.080, 268.000], ["M9", 151.080, 292.000], ["M9", 151.080, 296.000], ["M9", 151.080, 300.000], ["M9", 151.080, 304.000], ["M9", 151.080, 308.000], ["M9", 151.080, 332.000], ["M9", 151.080, 336.000], ["M9", 151.080, 340.000], ["M9", 151.080, 344.000], ["M9", 151.080, 348.000], ["M9", 151.080, 372.000], ["M9", 151.080, 376.000], ["M9", 151.080, 380.000], ["M9", 151.080, 384.000], ["M9", 151.080, 388.000], ["M9", 191.080, 12.000], ["M9", 191.080, 16.000], ["M9", 191.080, 20.000], ["M9", 191.080, 24.000], ["M9", 191.080, 28.000], ["M9", 191.080, 52.000], ["M9", 191.080, 56.000], ["M9", 191.080, 60.000], ["M9", 191.080, 64.000], ["M9", 191.080, 68.000], ["M9", 191.080, 92.000], ["M9", 191.080, 96.000], ["M9", 191.080, 100.000], ["M9", 191.080, 104.000], ["M9", 191.080, 108.000], ["M9", 191.080, 132.000], ["M9", 191.080, 136.000], ["M9", 191.080, 140.000], ["M9", 191.080, 144.000], ["M9", 191.080, 148.000], ["M9", 191.080, 172.000], ["M9", 191.080, 176.000], ["M9", 191.080, 180.000], ["M9", 191.080, 184.000], ["M9", 191.080, 188.000], ["M9", 191.080, 212.000], ["M9", 191.080, 216.000], ["M9", 191.080, 220.000], ["M9", 191.080, 224.000], ["M9", 191.080, 228.000], ["M9", 191.080, 252.000], ["M9", 191.080, 256.000], ["M9", 191.080, 260.000], ["M9", 191.080, 264.000], ["M9", 191.080, 268.000], ["M9", 191.080, 292.000], ["M9", 191.080, 296.000], ["M9", 191.080, 300.000], ["M9", 191.080, 304.000], ["M9", 191.080, 308.000], ["M9", 191.080, 332.000], ["M9", 191.080, 336.000], ["M9", 191.080, 340.000], ["M9", 191.080, 344.000], ["M9", 191.080, 348.000], ["M9", 191.080, 372.000], ["M9", 191.080, 376.000], ["M9", 191.080, 380.000], ["M9", 191.080, 384.000], ["M9", 191.080, 388.000], ["M9", 231.080, 12.000], ["M9", 231.080, 16.000], ["M9", 231.080, 20.000], ["M9", 231.080, 24.000], ["M9", 231.080, 28.000], ["M9", 231.080, 52.000], ["M9", 231.080, 56.000], ["M9", 231.080, 60.000], ["M9", 231.080, 64.000], ["M9", 231.080, 68.000], ["M9", 231.080, 92.000], ["M9", 231.080, 96.000], ["M9", 231.080, 100.000], ["M9", 231.080, 104.000], ["M9", 231.080, 108.000], ["M9", 231.080, 132.000], ["M9", 231.080, 136.000], ["M9", 231.080, 140.000], ["M9", 231.080, 144.000], ["M9", 231.080, 148.000], ["M9", 231.080, 172.000], ["M9", 231.080, 176.000], ["M9", 231.080, 180.000], ["M9", 231.080, 184.000], ["M9", 231.080, 188.000], ["M9", 231.080, 212.000], ["M9", 231.080, 216.000], ["M9", 231.080, 220.000], ["M9", 231.080, 224.000], ["M9", 231.080, 228.000], ["M9", 231.080, 252.000], ["M9", 231.080, 256.000], ["M9", 231.080, 260.000], ["M9", 231.080, 264.000], ["M9", 231.080, 268.000], ["M9", 231.080, 292.000], ["M9", 231.080, 296.000], ["M9", 231.080, 300.000], ["M9", 231.080, 304.000], ["M9", 231.080, 308.000], ["M9", 231.080, 332.000], ["M9", 231.080, 336.000], ["M9", 231.080, 340.000], ["M9", 231.080, 344.000], ["M9", 231.080, 348.000], ["M9", 231.080, 372.000], ["M9", 231.080, 376.000], ["M9", 231.080, 380.000], ["M9", 231.080, 384.000], ["M9", 231.080, 388.000], ["M9", 271.080, 12.000], ["M9", 271.080, 16.000], ["M9", 271.080, 20.000], ["M9", 271.080, 24.000], ["M9", 271.080, 28.000], ["M9", 271.080, 52.000], ["M9", 271.080, 56.000], ["M9", 271.080, 60.000], ["M9", 271.080, 64.000], ["M9", 271.080, 68.000], ["M9", 271.080, 92.000], ["M9", 271.080, 96.000], ["M9", 271.080, 100.000], ["M9", 271.080, 104.000], ["M9", 271.080, 108.000], ["M9", 271.080, 132.000], ["M9", 271.080, 136.000], ["M9", 271.080, 140.000], ["M9", 271.080, 144.000], ["M9", 271.080, 148.000], ["M9", 271.080, 172.000], ["M9", 271.080, 176.000], ["M9", 271.080, 180.000], ["M9", 271.080, 184.000], ["M9", 271.080, 188.000], ["M9", 271.080, 212.000], ["M9", 271.080, 216.000], ["M9", 271.080, 220.000], ["M9", 271.080, 224.000], ["M9", 271.080, 228.000], ["M9", 271.080, 252.000], ["M9", 271.080, 256.000], ["M9", 271.080, 260.000], ["M9", 271.080, 264.000], ["M9", 271.080, 268.000], ["M9", 271.080, 292.000], ["M9", 271.080, 296.000], ["M9", 271.080, 300.000], ["M9", 271.080, 304.000], ["M9", 271.080, 308.000], ["M9", 271.080, 332.000], ["M9", 271.080, 336.000], ["M9", 271.080, 340.000], ["M9", 271.080, 344.000], ["M9", 271.080, 348.000], ["M9", 271.080, 372.000], ["M9", 271.080, 376.000], ["M9", 271.080, 380.000], ["M9", 271.080, 384.000], ["M9", 271.080, 388.000], ["M9", 311.080, 12.000], ["M9", 311.080, 16.000], ["M9", 311.080, 20.000], ["M9", 311.080, 24.000], ["M9", 311.080, 28.000], ["M9", 311.080, 52.000], ["M9", 311.080, 56.000], ["M9", 311.080, 60.000], ["M9", 311.080, 64.000], ["M9", 311.080, 68.000], ["M9", 311.080, 92.000], ["M9", 311.080, 96.000], ["M9", 311.080, 100.000], ["M9", 311.080, 104.000], ["M9", 311.080, 108.000], ["M9", 311.080, 132.000], ["M9", 311.080, 136.000], ["M9", 311.080, 140.000], ["M9", 311.080, 144.000], ["M9", 311.080, 148.000], ["M9", 311.080, 172.000], ["M9", 311.080, 176.000], ["M9", 311.080, 180.000], ["M9", 311.080, 184.000], ["M9", 311.080, 188.000], ["M9", 311.080, 212.000], ["M9", 311.080, 216.000], ["M9", 311.080, 220.000], ["M9", 311.080, 224.000], ["M9", 311.080, 228.000], ["M9", 311.080, 252.000], ["M9", 311.080, 256.000], ["M9", 311.080, 260.000], ["M9", 311.080, 264.000], ["M9", 311.080, 268.000], ["M9", 311.080, 292.000], ["M9", 311.080, 296.000], ["M9", 311.080, 300.000], ["M9", 311.080, 304.000], ["M9", 311.080, 308.000], ["M9", 311.080, 332.000], ["M9", 311.080, 336.000], ["M9", 311.080, 340.000], ["M9", 311.080, 344.000], ["M9", 311.080, 348.000], ["M9", 311.080, 372.000], ["M9", 311.080, 376.000], ["M9", 311.080, 380.000], ["M9", 311.080, 384.000], ["M9", 311.080, 388.000], ["M9", 351.080, 252.000], ["M9", 351.080, 256.000], ["M9", 351.080, 260.000], ["M9", 351.080, 264.000], ["M9", 351.080, 268.000], ["M9", 351.080, 292.000], ["M9", 351.080, 296.000], ["M9", 351.080, 300.000], ["M9", 351.080, 304.000], ["M9", 351.080, 308.000], ["M9", 351.080, 332.000], ["M9", 351.080, 336.000], ["M9", 351.080, 340.000], ["M9", 351.080, 344.000], ["M9", 351.080, 348.000], ["M9", 351.080, 372.000], ["M9", 351.080, 376.000], ["M9", 351.080, 380.000], ["M9", 351.080, 384.000], ["M9", 351.080, 388.000], ["M9", 391.080, 252.000], ["M9", 391.080, 256.000], ["M9", 391.080, 260.000], ["M9", 391.080, 264.000], ["M9", 391.080, 268.000], ["M9", 391.080, 292.000], ["M9", 391.080, 296.000], ["M9", 391.080, 300.000], ["M9", 391.080, 304.000], ["M9", 391.080, 308.000], ["M9", 391.080, 332.000], ["M9", 391.080, 336.000], ["M9", 391.080, 340.000], ["M9", 391.080, 344.000], ["M9", 391.080, 348.000], ["M9", 391.080, 372.000], ["M9", 391.080, 376.000], ["M9", 391.080, 380.000], ["M9", 391.080, 384.000], ["M9", 391.080, 388.000], ["M9", 431.080, 252.000], ["M9", 431.080, 256.000], ["M9", 431.080, 260.000], ["M9", 431.080, 264.000], ["M9", 431.080, 268.000], ["M9", 431.080, 292.000], ["M9", 431.080, 296.000], ["M9", 431.080, 300.000], ["M9", 431.080, 304.000], ["M9", 431.080, 308.000], ["M9", 431.080, 332.000], ["M9", 431.080, 336.000], ["M9", 431.080, 340.000], ["M9", 431.080, 344.000], ["M9", 431.080, 348.000], ["M9", 431.080, 372.000], ["M9", 431.080, 376.000], ["M9", 431.080, 380.000], ["M9", 431.080, 384.000], ["M9", 431.080, 388.000], ["M9", 471.080, 252.000], ["M9", 471.080, 256.000], ["M9", 471.080, 260.000], ["M9", 471.080, 264.000], ["M9", 471.080, 268.000], ["M9", 471.080, 292.000], ["M9", 471.080, 296.000], ["M9", 471.080, 300.000], ["M9", 471.080, 304.000], ["M9", 471.080, 308.000], ["M9", 471.080, 332.000], ["M9", 471.080, 336.000], ["M9", 471.080, 340.000], ["M9", 471.080, 344.000], ["M9", 471.080, 348.000], ["M9", 471.080, 372.000], ["M9", 471.080, 376.000], ["M9", 471.080, 380.000], ["M9", 471.080, 384.000], ["M9", 471.080, 388.000], ["M9", 511.080, 252.000], ["M9", 511.080, 256.000], ["M9", 511.080, 260.000], ["M9", 511.080, 264.000], ["M9", 511.080, 268.000], ["M9", 511.080, 292.000], ["M9", 511.080, 296.000], ["M9", 511.080, 300.000], ["M9", 511.080, 304.000], ["M9", 511.080, 308.000], ["M9", 511.080, 332.000], ["M9", 511.080, 336.000], ["M9", 511.080, 340.000], ["M9", 511.080, 344.000], ["M9", 511.080, 348.000], ["M9", 511.080, 372.000], ["M9", 511.080, 376.000], ["M9", 511.080, 380.000], ["M9", 511.080, 384.000], ["M9", 511.080, 388.000], ["M9", 551.080, 252.000], ["M9", 551.080, 256.000], ["M9", 551.080, 260.000], ["M9", 551.080, 264.000], ["M9", 551.080, 268.000], ["M9", 551.080, 292.000], ["M9", 551.080, 296.000], ["M9", 551.080, 300.000], ["M9", 551.080, 304.000], ["M9", 551.080, 308.000], ["M9", 551.080, 332.000], ["M9", 551.080, 336.000], ["M9", 551.080, 340.000], ["M9", 551.080, 344.000], ["M9", 551.080, 348.000], ["M9", 551.080, 372.000], ["M9", 551.080, 376.000], ["M9", 551.080, 380.000], ["M9", 551.080, 384.000], ["M9", 551.080, 388.000], ["M9", 591.080, 252.000], ["M9", 591.080, 256.000], ["M9", 591.080, 260.000], ["M9", 591.080, 264.000], ["M9", 591.080, 268.000], ["M9", 591.080, 292.000], ["M9", 591.080, 296.000], ["M9", 591.080, 300.000], ["M9", 591.080, 304.000], ["M9", 591.080, 308.000], ["M9", 591.080, 332.000], ["M9", 591.080, 336.000], ["M9", 591.080, 340.000], ["M9", 591.080, 344.000], ["M9", 591.080, 348.000], ["M9", 591.080, 372.000], ["M9", 591.080, 376.000], ["M9", 591.080, 380.000], ["M9", 591.080, 384.000], ["M9", 591.080, 388.000]]
