@@ -27,10 +27,11 @@ bumps. The static drop limit of 3% per rail is shared out as 0.5% inside each pa
 every partition's current from the bumps.
 
 The block assumes VDD and VSS bumps on a 40 um pitch for each rail, each feeding the M9 straps
-under its pad. The M9 straps of the two rails alternate every 20 um, and the rows of VSS bumps
-lie half a pitch above those of VDD, so each bump sits on one strap of its own rail. The IR
-analysis takes a 16 um pad and feeds the strap at 4 um steps along the pad. A coarser bump
-pitch or a smaller pad must be checked again with the top's IR analysis.
+under its pad. Each bump sits on a crossing of its rail's M8 and M9 straps, which lie on a
+40 um pitch both ways, so the VSS bumps are offset from the VDD bumps by 20 um in x and in y.
+The IR analysis takes a 16 um pad and feeds the M9 strap at 4 um steps along the pad. A
+coarser bump pitch, a smaller pad or bumps away from the strap crossings must be checked again
+with the top's IR analysis.
 
 IR analysis uses 5 mW for each 256x64 SRAM, 7 mW for each 64x256 SRAM and 4 mW for each 128x64
 register file at full rate. The kit's macro Liberty carries placeholder clock energy (about

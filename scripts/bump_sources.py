@@ -14,19 +14,23 @@ def fail(message):
     sys.exit(1)
 
 
-def read_straps(def_path, layer):
-    """Return {net: [(x, y_low, y_high)]} in um for the supply pins' upright shapes on layer."""
+def read_straps(def_path):
+    """Return the supply pins' upright M9 straps and the horizontal M8 straps of each net, in um.
+
+    M9 straps come as {net: [(x, y_low, y_high)]}, M8 straps as {net: [(y, x_low, x_high)]}.
+    """
     try:
         text = open(def_path).read()
     except OSError as error:
         fail(f"cannot read {def_path}: {error}")
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
-    if not units or not pins:
-        fail(f"{def_path} has no UNITS or PINS section")
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if not units or not pins or not special:
+        fail(f"{def_path} has no UNITS, PINS or SPECIALNETS section")
     scale = float(units.group(1))
 
-    straps = {}
+    m9 = {}
     for block in re.split(r"\n\s*- ", pins.group(1)):
         header = re.match(r"(\S+) \+ NET (\S+) \+ SPECIAL", block.strip())
         if not header:
@@ -39,35 +43,45 @@ def read_straps(def_path, layer):
             fail(f"supply pin {header.group(1)} has orientation {placed.group(3)}, only N is read")
         origin_x, origin_y = int(placed.group(1)), int(placed.group(2))
         for x0, y0, x1, y1 in re.findall(
-                rf"\+ LAYER {layer} \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block):
+                r"\+ LAYER M9 \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block):
             x0, y0, x1, y1 = (int(value) for value in (x0, y0, x1, y1))
             if x1 - x0 >= y1 - y0:
-                fail(f"{net} has a {layer} pin shape that is not upright")
-            straps.setdefault(net, []).append(
+                fail(f"{net} has an M9 pin shape that is not upright")
+            m9.setdefault(net, []).append(
                 ((origin_x + (x0 + x1) / 2) / scale, (origin_y + y0) / scale, (origin_y + y1) / scale))
-    return straps
+
+    m8 = {}
+    for block in re.split(r"\n\s*- ", special.group(1)):
+        header = re.match(r"(\S+) ", block.strip())
+        if not header:
+            continue
+        for x0, y0, x1, y1 in re.findall(
+                r"M8 \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block):
+            x0, y0, x1, y1 = (int(value) for value in (x0, y0, x1, y1))
+            if y0 != y1:
+                fail(f"{header.group(1)} has an M8 strap that is not horizontal")
+            m8.setdefault(header.group(1), []).append((y0 / scale, min(x0, x1) / scale, max(x0, x1) / scale))
+    return m9, m8
 
 
-def feed_points(straps, first_row, pitch, pad, step):
-    """Points on each strap under the bump pads of one rail, rows on the given pitch."""
+def feed_points(m9_straps, m8_straps, pad, step):
+    """Points along each M9 strap under a pad centred on every crossing with an M8 strap."""
     points = []
     half = pad / 2
     offsets = [-half + index * step for index in range(int(round(pad / step)) + 1)]
-    for x, low, high in sorted(straps):
-        row = first_row
-        while row + half <= high:
-            if row - half >= low:
-                points.extend((x, round(row + offset, 3)) for offset in offsets)
-            row += pitch
+    for x, low, high in sorted(m9_straps):
+        for y, left, right in sorted(m8_straps):
+            if left <= x <= right and low <= y - half and y + half <= high:
+                points.extend((x, round(y + offset, 3)) for offset in offsets)
     return points
 
 
-def render(def_path, sources, pad, pitch):
+def render(def_path, sources, pad):
     lines = [
         BEGIN,
-        f"# Written by scripts/bump_sources.py from {def_path}: a {pad:g} um pad on each rail's M9",
-        f"# straps every {pitch:g} um, the two rails' rows half a pitch apart, fed at points along the",
-        "# strap under each pad. Run 'make bump-sources' after the top grid changes.",
+        f"# Written by scripts/bump_sources.py from {def_path}: a {pad:g} um pad on every crossing",
+        "# of a rail's M8 and M9 straps, fed at points along the M9 strap under the pad. Run",
+        "# 'make bump-sources' after the top grid changes.",
     ]
     for net, points in sources.items():
         body = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
@@ -80,24 +94,26 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_path")
     parser.add_argument("config")
-    parser.add_argument("--pitch", type=float, default=40.0)
     parser.add_argument("--pad", type=float, default=16.0)
     parser.add_argument("--step", type=float, default=4.0)
     parser.add_argument("--check", action="store_true", help="fail if the configuration's block differs")
     args = parser.parse_args()
 
-    print(f"bump_sources: reading M9 supply pins of {args.def_path}")
-    straps = read_straps(args.def_path, "M9")
+    print(f"bump_sources: reading M8 and M9 supply straps of {args.def_path}")
+    m9, m8 = read_straps(args.def_path)
     sources = {}
-    for net, first_row in (("VDD", args.pitch / 2), ("VSS", args.pitch)):
-        if not straps.get(net):
+    for net in ("VDD", "VSS"):
+        if not m9.get(net):
             fail(f"{args.def_path} has no M9 pin shapes on {net}")
-        points = feed_points(straps[net], first_row, args.pitch, args.pad, args.step)
+        if not m8.get(net):
+            fail(f"{args.def_path} has no M8 straps on {net}")
+        points = feed_points(m9[net], m8[net], args.pad, args.step)
         if not points:
             fail(f"no bump of {net} fits on its straps")
         sources[net] = points
         pads = len(points) // (int(round(args.pad / args.step)) + 1)
-        print(f"bump_sources: {net} {len(straps[net])} straps, {pads} bumps, {len(points)} feed points")
+        print(f"bump_sources: {net} {len(m9[net])} M9 and {len(m8[net])} M8 straps, {pads} bumps, "
+              f"{len(points)} feed points")
 
     try:
         text = open(args.config).read()
@@ -106,7 +122,7 @@ def main():
     block = re.compile(rf"^{re.escape(BEGIN)}\n.*?^{re.escape(END)}\n", re.S | re.M)
     if len(block.findall(text)) != 1:
         fail(f"{args.config} needs exactly one block between '{BEGIN}' and '{END}'")
-    new_block = render(args.def_path, sources, args.pad, args.pitch)
+    new_block = render(args.def_path, sources, args.pad)
     current = block.search(text).group(0)
     if args.check:
         if current != new_block:

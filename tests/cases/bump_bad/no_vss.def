@@ -12,4 +12,10 @@ PINS 2 ;
         + LAYER M8 ( -45000 -800 ) ( 45000 800 )
         + FIXED ( 50000 11080 ) N ;
 END PINS
+SPECIALNETS 2 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED M8 1600 + SHAPE STRIPE ( 1000 31080 ) ( 99000 31080 ) ;
+    - VSS ( * VSS ) + USE GROUND
+      + ROUTED M8 1600 + SHAPE STRIPE ( 1000 11080 ) ( 99000 11080 ) ;
+END SPECIALNETS
 END DESIGN
