@@ -190,6 +190,12 @@ set clock_layers M4-M7
 set layer_adjustment 0.25
 set layer_adjustments {}
 
+# ECO on the routed top: slew and capacitance repair in mode layout, with the margins below,
+# then finish from its database
+set eco_slew_margin 10
+set eco_cap_margin 10
+set finish_stage 8_eco
+
 # finish: fill of each threshold voltage
 set filler_masters {}
 foreach vt {L R SL} {

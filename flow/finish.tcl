@@ -2,7 +2,10 @@
 
 source flow/corners.tcl
 set ::clock_tree_built 1
-load_stage 8_detail_route
+if {![info exists finish_stage]} {
+    set finish_stage 8_detail_route
+}
+load_stage $finish_stage
 set_propagated_clock [all_clocks]
 file mkdir $out_dir/reports
 
