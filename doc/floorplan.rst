@@ -190,14 +190,17 @@ Instance                       Lower left (um)      Orient  Reason
 ``u_chan1``                    220.32, 227.88       R0      north row, over the notch
 ``u_chan2``                    429.408, 227.88      R0      north row, over the notch
 ``u_chan3``                    114.48, 18.9         R0      west arm, below chan0 and chan1
-Register files, west column    8.964, 46.98 up      MY      pins face east into a 15.12 um channel
-Register files, east column    32.444, 46.98 up     MY      pins face east into the top logic
+Register files, west column    8.964, 47.52 up      MY      pins face east into a 15.12 um channel
+Register files, east column    32.444, 47.52 up     MY      pins face east into the top logic
 =============================  ===================  ======  ========================================
 
 The flow finds the partitions by their master and places them by instance name. The
-register files stand in two columns of four, 33.6 um apart, centred on the height of the
-west arm. The columns start at x = 8.964 um, so that no M5 strap pair straddles the end of
-the rows beside them. A row that ends under a strap pair loses the pair's vias.
+register files stand in two columns of four, 33.6 um apart, near the middle of the west arm. The columns start at x = 8.964 um, so that no M5 strap pair straddles the end of
+the rows beside them. A row that ends under a strap pair loses the pair's vias. In y they
+start on a multiple of 2.16 um, on both the row grid and M4's track grid, because the
+router reaches the files' M4 pins only on tracks. The M5 to M6 vias of the files' memory
+grids have at most two rows of cuts: where a core M6 strap crosses the edge of a memory
+grid, a taller array stood 2 nm out of the strap (sign-off's M6.AUX.3).
 
 The outline is a polygon die, so the rows, the grid and the placement all keep out of the
 notch. Note that the router reads the notch as an obstruction and marks every pin on a notch

@@ -45,7 +45,11 @@ define_pdn_grid -name memories -macro -cells [list $queue_master] \
 add_pdn_stripe -grid memories -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
     -pitch $strap_pitch -offset $memory_strap_offset
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
+
+# Keep the M5 to M6 vias to two rows of cuts. Where a core M6 strap crosses the edge of a
+# file's memory grid, the generator centres a taller array on the part inside the grid, and
+# its enclosure then stands 2 nm out of the strap (sign-off's M6.AUX.3, M6 may not bend).
+add_pdn_connect -grid memories -layers {M5 M6} -max_rows 2
 
 pdngen
 
