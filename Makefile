@@ -111,7 +111,7 @@ $(CHANNEL)/7_global_route.odb: $(CHANNEL)/6_cts.odb flow/global_route.tcl $(ROUT
 $(CHANNEL)/8_detail_route.odb: $(CHANNEL)/7_global_route.odb flow/detail_route.tcl $(ROUTE_INPUTS)
 	$(ROUTE_ENV) $(call layout_stage,flow/detail_route.tcl,$(CHANNEL)/8_detail_route.log)
 
-$(CHANNEL)/final.odb $(CHANNEL)/final.def &: $(CHANNEL)/8_detail_route.odb flow/finish.tcl $(ROUTE_INPUTS)
+$(CHANNEL)/final.odb $(CHANNEL)/final.def $(CHANNEL)/final.spef &: $(CHANNEL)/8_detail_route.odb flow/finish.tcl $(ROUTE_INPUTS)
 	$(ROUTE_ENV) $(call layout_stage,flow/finish.tcl,$(CHANNEL)/9_finish.log)
 
 # Stream the GDS with KLayout and the platform's layer map. The memories have no layout in the
@@ -244,7 +244,11 @@ $(TOP)/7_global_route.odb: $(TOP)/6_cts.odb flow/global_route.tcl $(TOP_ROUTE_IN
 $(TOP)/8_detail_route.odb: $(TOP)/7_global_route.odb flow/detail_route.tcl $(TOP_ROUTE_INPUTS)
 	$(TOP_ROUTE_ENV) $(call layout_stage,flow/detail_route.tcl,$(TOP)/8_detail_route.log)
 
-$(TOP)/final.odb $(TOP)/final.def &: $(TOP)/8_detail_route.odb flow/finish.tcl $(TOP_ROUTE_INPUTS)
+# Repair the scan enable tree's slew on the routed top, in mode layout where scan_en is free.
+$(TOP)/8_eco.odb: $(TOP)/8_detail_route.odb flow/eco.tcl $(TOP_ROUTE_INPUTS)
+	$(TOP_ROUTE_ENV) SIGNOFF_MODE=layout $(call layout_stage,flow/eco.tcl,$(TOP)/8_eco.log)
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: $(TOP)/8_eco.odb flow/finish.tcl $(TOP_ROUTE_INPUTS)
 	$(TOP_ROUTE_ENV) $(call layout_stage,flow/finish.tcl,$(TOP)/9_finish.log)
 
 # Stream the top with the partition's own GDS in place of its abstract. The register files
@@ -315,24 +319,33 @@ test-check-floorplan-top: $(MACRO_LIST) $(VIEWS)/dipper_channel.lef
 early-top: $(TOP)/5_detail_place.def $(CHANNEL_VIEWS)
 	signoff run signoff/dipper_siel.toml --early $<
 
-# what CI runs on the top after the partition, as far as placement
-flow-ci-top: flow-ci channel-views top-place test-check-floorplan-top check-floorplan-top early-top
+# what CI runs on the top after the partition, through routing, fill and GDS
+flow-ci-top: flow-ci channel-views top-place test-check-floorplan-top check-floorplan-top early-top \
+             top-final test-bump-sources check-bump-sources
 
 # ---------------------------------------------------------------------------
 # Verification: equivalence and unit tests
 # ---------------------------------------------------------------------------
 
-.PHONY: equivalence-channel unit-tests
+.PHONY: equivalence-channel equivalence-top unit-tests
 
 # clock ports and macros of a design description
 design_clocks = $(shell python3 -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' designs/$(1).json 2>/dev/null)
 design_macros = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' designs/$(1).json 2>/dev/null)
 
-# placed partition against its RTL, with scan_en held low and scan_out left out
-EQ_CHANNEL_ODB := $(BUILD)/dipper_channel/5_detail_place.odb
+# routed partition against its RTL, with scan_en held low and scan_out left out
+EQ_CHANNEL_ODB := $(CHANNEL)/final.odb
 equivalence-channel: $(EQ_CHANNEL_ODB)
 	@test -n "$(CHANNEL_RTL)" || { echo "no RTL files for dipper_channel"; exit 1; }
 	$(call equivalence,dipper_channel,$(EQ_CHANNEL_ODB),$(BUILD)/equivalence/dipper_channel,$(call design_macros,dipper_channel),$(call design_clocks,dipper_channel),scan_en,scan_out,-y models $(CHANNEL_RTL))
+
+# routed top against its RTL, with the partitions and memories as black boxes compared at
+# their pins, scan_en held low, scan_out left out, and both resets named so that the proof
+# starts from the reset state
+EQ_TOP_ODB ?= $(TOP)/final.odb
+equivalence-top: $(EQ_TOP_ODB)
+	@test -n "$(TOP_RTL)" || { echo "no RTL files for dipper_siel"; exit 1; }
+	$(call equivalence,dipper_siel,$(EQ_TOP_ODB),$(BUILD)/equivalence/dipper_siel,$(call design_macros,dipper_siel),$(call design_clocks,dipper_siel),scan_en,scan_out,-y models $(TOP_RTL),rst_n=0 reg_rst_n=0)
 
 # Each unit test as NAME:FIGURE:BOUND. A test passes when it prints PASS and its figure is
 # no higher than the bound.
@@ -355,7 +368,7 @@ unit-%: tests/unit/%.f
 # Sign-off checks of the function, flow results, and continuous integration
 # ---------------------------------------------------------------------------
 
-.PHONY: ci bench mutants check-flow test-check-flow
+.PHONY: ci bench mutants equiv-top check-flow test-check-flow
 
 SIGNOFF_CORES ?= 4
 
@@ -369,10 +382,15 @@ mutants:
 	signoff run signoff/dipper_channel.toml --only coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-mutants-channel
 	signoff run signoff/dipper_siel.toml --only coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-mutants-top
 
+# The routed top against its RTL and its synthesis netlist, by sign-off's rtl and equiv checks.
+# The equivalence tool's own proof of the top (equivalence-top) ends without an answer.
+equiv-top: $(TOP)/final.def
+	signoff run signoff/dipper_siel.toml --only rtl,equiv -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-equiv-top
+
 # slack, routing and constraint checks of each level's last stage, against signoff/pending
-check-flow: $(CHANNEL)/final.odb $(TOP)/5_detail_place.odb
+check-flow: $(CHANNEL)/final.odb $(TOP)/final.odb
 	python3 scripts/check_flow.py dipper_channel $(CHANNEL)/reports --stage final
-	python3 scripts/check_flow.py dipper_siel $(TOP)/reports
+	python3 scripts/check_flow.py dipper_siel $(TOP)/reports --stage final
 
 test-check-flow:
 	! python3 scripts/check_flow.py dipper_channel tests/cases/flow_bad --pending /dev/null
@@ -385,7 +403,8 @@ test-check-flow:
 # Everything that CI runs, the README's test command. Three jobs run side by side: the
 # sign-off function checks at four cores each and the layout at eight threads.
 CI_JOBS ?= 3
-CI_PARTS := bench unit-tests test-check-flow test-check-flat flow-ci-top check-flow equivalence-channel mutants
+CI_PARTS := bench unit-tests test-check-flow test-check-flat flow-ci-top check-flow equivalence-channel \
+            equiv-top netlist-ci flat-timing mutants
 
 ci:
 	$(MAKE) -j $(CI_JOBS) $(CI_PARTS)

@@ -148,6 +148,11 @@ reset-sim-top-netlist:
 	    $(RESET_TOP_NETLIST_RUN)/dipper_channel.v $(RESET_TOP_NETLIST_RUN)/dipper_siel.v \
 	    tests/netlist/reset_check_pkg.sv tests/netlist/reset_top_tb.sv,reset PASS)
 
+# scan shift and reset on both levels' routed netlists, then the bad cases
+.PHONY: netlist-ci
+netlist-ci: $(CHANNEL)/final.v $(TOP)/final.v
+	$(NETLIST_MAKE) scan-shift-channel scan-shift-top reset-sim test-netlist-checks
+
 # ---------------------------------------------------------------------------
 # Bad cases, each of which must be refused
 # ---------------------------------------------------------------------------
