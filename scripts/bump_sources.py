@@ -64,24 +64,45 @@ def read_straps(def_path):
     return m9, m8
 
 
+def bundles(straps, reach):
+    """Group straps whose centre lines lie within reach of each other, as one strap of a pair."""
+    groups = []
+    for centre, low, high in sorted(straps):
+        if groups and centre - groups[-1][-1][0] < reach:
+            groups[-1].append((centre, low, high))
+        else:
+            groups.append([(centre, low, high)])
+    return groups
+
+
 def feed_points(m9_straps, m8_straps, pad, step):
-    """Points along each M9 strap under a pad centred on every crossing with an M8 strap."""
+    """Points along each M9 strap under a pad centred on every crossing of M8 and M9 pairs."""
     points = []
     half = pad / 2
     offsets = [-half + index * step for index in range(int(round(pad / step)) + 1)]
-    for x, low, high in sorted(m9_straps):
-        for y, left, right in sorted(m8_straps):
-            if left <= x <= right and low <= y - half and y + half <= high:
-                points.extend((x, round(y + offset, 3)) for offset in offsets)
-    return points
+    bumps = 0
+    for columns in bundles(m9_straps, half):
+        x = sum(strap[0] for strap in columns) / len(columns)
+        low = max(strap[1] for strap in columns)
+        high = min(strap[2] for strap in columns)
+        for rows in bundles(m8_straps, half):
+            y = sum(strap[0] for strap in rows) / len(rows)
+            left = max(strap[1] for strap in rows)
+            right = min(strap[2] for strap in rows)
+            if not (left <= x <= right and low <= y - half and y + half <= high):
+                continue
+            bumps += 1
+            for strap in columns:
+                points.extend((strap[0], round(y + offset, 3)) for offset in offsets)
+    return points, bumps
 
 
 def render(def_path, sources, pad):
     lines = [
         BEGIN,
         f"# Written by scripts/bump_sources.py from {def_path}: a {pad:g} um pad on every crossing",
-        "# of a rail's M8 and M9 straps, fed at points along the M9 strap under the pad. Run",
-        "# 'make bump-sources' after the top grid changes.",
+        "# of a rail's M8 and M9 straps (a pair of straps counts as one), fed at points along each",
+        "# M9 strap under the pad. Run 'make bump-sources' after the top grid changes.",
     ]
     for net, points in sources.items():
         body = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
@@ -107,12 +128,11 @@ def main():
             fail(f"{args.def_path} has no M9 pin shapes on {net}")
         if not m8.get(net):
             fail(f"{args.def_path} has no M8 straps on {net}")
-        points = feed_points(m9[net], m8[net], args.pad, args.step)
+        points, bumps = feed_points(m9[net], m8[net], args.pad, args.step)
         if not points:
             fail(f"no bump of {net} fits on its straps")
         sources[net] = points
-        pads = len(points) // (int(round(args.pad / args.step)) + 1)
-        print(f"bump_sources: {net} {len(m9[net])} M9 and {len(m8[net])} M8 straps, {pads} bumps, "
+        print(f"bump_sources: {net} {len(m9[net])} M9 and {len(m8[net])} M8 straps, {bumps} bumps, "
               f"{len(points)} feed points")
 
     try:
