@@ -345,6 +345,15 @@ top logic, with channels of at most 12 um between partitions. The top routes sig
 M7 and carries power on an M8/M9 mesh fed by bumps on a 40 um pitch for each rail. The static
 drop limit of 3% a rail is shared as 0.5% in the partition and 2.5% at the top.
 
+RTL freeze
+----------
+
+The RTL is frozen. Its last change resets the output skid buffer's last flag, so that
+``edge_tlast`` is known from reset on. A later change to the RTL needs a reason from a report,
+a review or a failing test. The partition's outline (197.1 x 197.1 um), its four places at the
+top and the top's L-shaped outline (627.588 x 426.06 um with a 313.794 x 213.03 um notch) are
+fixed with it, as :doc:`floorplan` gives them.
+
 Resets
 ------
 
@@ -359,8 +368,9 @@ Core (``rst_n``)               Clears every core register of the top and the par
                                closed, channel mask, discard counts, delays, levels, hysteresis,
                                enables and their shadows, coefficient staging, counters, queues,
                                lanes, merge and output. The contents of the SRAMs are kept, so
-                               coefficients survive it. While it lasts, ``rec*_tready`` and
-                               ``edge_tvalid`` are low and no register request is accepted.
+                               coefficients survive it. While it lasts, ``rec*_tready``,
+                               ``edge_tvalid`` and ``edge_tlast`` are low and no register
+                               request is accepted.
 Core, with a register access   A request that the core has not acknowledged is carried out after
                                the core leaves reset and all four partitions have reported. A
                                request that it has acknowledged keeps its acknowledge and read

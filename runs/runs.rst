@@ -24,6 +24,10 @@ partition first route        d15620e      GDS             +18.7     0          +
 top on routed partition      f06e4b2      detail place    -6.9      -45.7      +7.5 ps   not run     n/a          62% of the L's free
 views                                                                                                             area
 partition whole sign-off     557eb6b      GDS             +18.7     0          +7.1 ps   0           0            62%
+top first route              783af04      GDS             +4.9      0          +7.9 ps   0 (13       0 (536 at    62% of the L's free
+                                                                                         edges at    the notch)   area
+                                                                                         full use)
+top first whole sign-off     f4d50ff      GDS             +12.3     0          +7.8 ps   0           0            sign-off's figures
 ===========================  ===========  ==============  ========  =========  ========  ==========  ===========  ====================
 
 Records
@@ -37,3 +41,5 @@ Records
 * ``partition_first_route.rst``: the partition routed to GDS, with sign-off's timing.
 * ``partition_signoff.rst``: the first whole sign-off run on the routed partition, with its
   power and IR drop.
+* ``top_first_route.rst``: the top routed to GDS, its first whole sign-off run and the fixes
+  it called for, flat timing and the netlist simulations.
