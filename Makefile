@@ -251,17 +251,17 @@ $(TOP)/8_eco.odb: $(TOP)/8_detail_route.odb flow/eco.tcl $(TOP_ROUTE_INPUTS)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: $(TOP)/8_eco.odb flow/finish.tcl $(TOP_ROUTE_INPUTS)
 	$(TOP_ROUTE_ENV) $(call layout_stage,flow/finish.tcl,$(TOP)/9_finish.log)
 
-# Stream the top with the partition's own GDS in place of its abstract. The register files
-# have no layout in the kit either.
+# Stream the top with the partition's own GDS in place of its abstract, by a script of our
+# own that reads the cell library last, so that the standard cells which the partition's GDS
+# also holds are not drawn twice. The register files have no layout in the kit either.
 TOP_LEFS = $(CHANNEL_LEFS) $(VIEWS)/dipper_channel.lef
-TOP_GDS = $(CHANNEL_GDS) $(CHANNEL)/final.gds
 
-$(TOP)/final.gds: $(TOP)/final.def $(CHANNEL)/final.gds $(VIEWS)/dipper_channel.lef $(MACRO_LIST)
+$(TOP)/final.gds: $(TOP)/final.def $(CHANNEL)/final.gds $(VIEWS)/dipper_channel.lef $(MACRO_LIST) flow/stream_gds.py
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 	    --output $(TOP)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=dipper_siel -rd in_def=$(TOP)/final.def \
-	    -rd in_files="$(TOP_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt \
-	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/final_gds.log
+	klayout -zz -rd design_name=dipper_siel -rd in_def=$(TOP)/final.def -rd block_files=$(CHANNEL)/final.gds \
+	    -rd cell_files="$(CHANNEL_GDS)" -rd tech_file=$(TOP)/klayout.lyt -rd allow_empty='fake.*' \
+	    -rd out_file=$@ -r flow/stream_gds.py 2>&1 | tee $(TOP)/final_gds.log
 	! grep -q ERROR $(TOP)/final_gds.log
 
 # picture of the routed top

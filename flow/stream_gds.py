@@ -1,0 +1,71 @@
+# Top GDS with the partition's own layout
+
+# Run as: klayout -zz -rd design_name=TOP -rd in_def=DEF -rd block_files="GDS ..."
+#   -rd cell_files="GDS ..." -rd tech_file=LYT -rd allow_empty=REGEX -rd out_file=GDS -r THIS
+#
+# The blocks' GDS files already hold the standard cells and the vias that the blocks use.
+# Read with the default conflict rule, each shared cell would get its shapes twice, and
+# sign-off's lvs then finds the block not drawn as in its own GDS. Every file is therefore read
+# with cells of the same name overwritten, the cell library last. A generated via's name
+# holds its parameters, so two vias of one name are the same.
+
+import re
+import sys
+
+import pya
+
+errors = 0
+
+
+def fail(message):
+    global errors
+    print(f"stream: ERROR {message}")
+    errors += 1
+
+
+# read the routed DEF with the technology's LEF files
+technology = pya.Technology()
+technology.load(tech_file)
+layout = pya.Layout()
+layout.read(in_def, technology.load_layout_options)
+top_index = layout.cell(design_name).cell_index()
+
+# Empty every abstract that the DEF brought, keeping the vias and fill that it drew itself.
+for cell in layout.each_cell():
+    if cell.cell_index() == top_index:
+        continue
+    if cell.name.startswith("VIA_") or cell.name.endswith("_DEF_FILL"):
+        continue
+    cell.clear()
+
+# blocks first, with their own copies of the cells they use, then the cell library
+options = pya.LoadLayoutOptions()
+options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+for path in block_files.split():
+    print(f"stream: block layout {path}")
+    layout.read(path, options)
+for path in cell_files.split():
+    print(f"stream: cell library {path}")
+    layout.read(path, options)
+
+# keep the top's tree alone
+result = pya.Layout()
+result.dbu = layout.dbu
+result.create_cell(design_name).copy_tree(layout.cell(design_name))
+
+# Every cell must have a layout, except those that allow_empty names.
+pattern = re.compile(allow_empty) if allow_empty else None
+for cell in result.each_cell():
+    if cell.is_empty():
+        if pattern is not None and pattern.match(cell.name):
+            print(f"stream: {cell.name} has no layout and is allowed to stay empty")
+        else:
+            fail(f"{cell.name} has no layout")
+    if cell.name != design_name and cell.parent_cells() == 0:
+        fail(f"{cell.name} is placed nowhere")
+
+if errors:
+    print(f"stream: {errors} errors, no GDS written")
+    sys.exit(1)
+result.write(out_file)
+print(f"stream: wrote {out_file}")
