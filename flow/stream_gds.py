@@ -5,9 +5,11 @@
 #
 # The blocks' GDS files already hold the standard cells and the vias that the blocks use.
 # Read with the default conflict rule, each shared cell would get its shapes twice, and
-# sign-off's lvs then finds the block not drawn as in its own GDS. Every file is therefore read
-# with cells of the same name overwritten, the cell library last. A generated via's name
-# holds its parameters, so two vias of one name are the same.
+# sign-off's lvs then finds the block not drawn as in its own GDS. A via of the same name may
+# also differ between the levels, since each level's grid generator sizes its own vias, and a
+# merged via then bends the metal around it. The top's own vias are therefore renamed after
+# the top, and every file is read with cells of the same name overwritten, the cell library
+# last, so that each block keeps the cell names of its own GDS.
 
 import re
 import sys
@@ -30,15 +32,19 @@ layout = pya.Layout()
 layout.read(in_def, technology.load_layout_options)
 top_index = layout.cell(design_name).cell_index()
 
-# Empty every abstract that the DEF brought, keeping the vias and fill that it drew itself.
+# Empty every abstract that the DEF brought, and rename the vias and fill that it drew itself.
+renamed = 0
 for cell in layout.each_cell():
     if cell.cell_index() == top_index:
         continue
     if cell.name.startswith("VIA_") or cell.name.endswith("_DEF_FILL"):
+        cell.name = f"{design_name}_{cell.name}"
+        renamed += 1
         continue
     cell.clear()
+print(f"stream: {renamed} vias of {design_name} renamed")
 
-# blocks first, with their own copies of the cells they use, then the cell library
+# blocks first, then the cell library
 options = pya.LoadLayoutOptions()
 options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for path in block_files.split():
