@@ -28,6 +28,8 @@ top first route              783af04      GDS             +4.9      0          +
                                                                                          edges at    the notch)   area
                                                                                          full use)
 top first whole sign-off     f4d50ff      GDS             +12.3     0          +7.8 ps   0           0            sign-off's figures
+top second whole sign-off    783af04      GDS             +12.3     0          +7.7 ps   0           36 (GDS      sign-off's figures
+                                                                                                     merge)
 ===========================  ===========  ==============  ========  =========  ========  ==========  ===========  ====================
 
 Records
@@ -43,3 +45,5 @@ Records
   power and IR drop.
 * ``top_first_route.rst``: the top routed to GDS, its first whole sign-off run and the fixes
   it called for, flat timing and the netlist simulations.
+* ``top_signoff.rst``: the second whole sign-off run of the top, with the partitions' own
+  power, and the GDS merge faults that it found.
