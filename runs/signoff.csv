@@ -15,3 +15,23 @@ dipper_channel,setup_slack_ns,0.018688
 dipper_channel,synth_cells,65402
 dipper_channel,timed_endpoints,77782
 dipper_channel,wire_length_um,514083
+dipper_siel,bench_drain_cycles,77
+dipper_siel,bench_order_drain_cycles,73
+dipper_siel,bench_order_throughput_pct,100
+dipper_siel,bench_sparse_drain_cycles,75
+dipper_siel,bench_sparse_throughput_pct,100
+dipper_siel,bench_stall_beats,6691
+dipper_siel,bench_throughput_pct,100
+dipper_siel,cell_area_um2,7626.96
+dipper_siel,core_area_um2,265119
+dipper_siel,die_area_um2,267390
+dipper_siel,excepted_endpoints,364
+dipper_siel,exceptions,8
+dipper_siel,hold_slack_ns,0.007742
+dipper_siel,max_delays_ns,0.714
+dipper_siel,period_ns,0.714
+dipper_siel,power_mw,379.004
+dipper_siel,setup_slack_ns,0.012314
+dipper_siel,synth_cells,38978
+dipper_siel,timed_endpoints,35530
+dipper_siel,wire_length_um,504462

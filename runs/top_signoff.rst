@@ -18,15 +18,10 @@ The partition's run gave the same figures as its first run, and wrote the same r
 Result
 ------
 
-The run had not finished at this commit: the constraint audit (clocks, sdc, constrained,
-exceptions) was at its second pass over the ports after 100 minutes, and routing, levels,
-goals and record come after it. The checks that had ended:
+The run took 158 minutes on eight cores and gave SIGNOFF FAIL with 24 checks passed:
 
 ::
 
-    PASS  size, structure, design, bench, crossings, coverage, rtl, equiv, gatesim
-    PASS  placement, parasitics, electrical (13 of 13), slack (42 of 42), corners, grid
-    PASS  power (each dipper_channel counts with the 82.51 mW of its own run), macros, mutants
     FAIL  lvs          1 of 3 items passed, 766 s
             fail gds/cells: 1 cells differ between the GDS and the database: dipper_channel
             is not drawn as in its library
@@ -34,10 +29,26 @@ goals and record come after it. The checks that had ended:
             fail drop/VDD: 5.1997 % (at most 2.5), 36.4 mV at u_chan2 (527.96, 324.357)
             fail drop/VSS: 5.0376 % (at most 2.5), 35.3 mV at u_chan1 (318.87, 326.673)
     FAIL  drc          2 of 4 items passed, 4509 s
-            fail gds/cells: 1 cells differ between the GDS and the database: dipper_channel
-            is not drawn as in its library
             fail rule/M6.AUX.3: 36 of 'M6 may not bend' at (116.51, 214.75) in dipper_siel,
             (116.61, 214.75) in dipper_siel, (143.51, 214.75) in dipper_siel and 33 more
+    FAIL  clocks       12 of 16 items passed, 9445 s
+            fail port_skew/func/SS/clk: 0.048676 ns (at most 0.0357),
+            u_output.u_skid.in_ready$_DFF_P_/CLK at 0.5498, mean 0.5011; 3 of 538 port registers over
+            fail slew/func/TT: 122.51 ps (at most 60), u_merge.spare[26]$_DFFE_PP_/CLK; 84 of 8204 pins over
+    PASS  sdc (21 of 21), constrained (19 of 19), exceptions (3 of 3), routing (6 of 6)
+    OPEN  levels       dipper_channel: build/signoff/channel-record/report.json says OPEN
+    SIGNOFF FAIL dipper_siel (not signed off): 24 passed; failed: ir, drc, lvs, clocks; open: levels
+
+Everything else passed as well: size, structure, design, bench, crossings, coverage, rtl,
+equiv, gatesim, placement, parasitics, electrical (13 of 13), slack (42 of 42), corners, grid,
+power (each dipper_channel counts with the 82.51 mW of its own run), macros, mutants and
+goals. The run wrote the top's rows of ``runs/signoff.csv``.
+
+With patience = 3 the constraint audit finished (sdc, constrained and exceptions pass) and
+the clock checks ran for the first time. Three port registers of the edge stream sit up to
+48.7 ps from the mean clock arrival, where 35.7 ps is allowed, and 84 register clock pins in
+the merge see up to 122.5 ps of slew at the typical corner, against 60 ps. Both are listed in
+``signoff/pending`` as ``dipper_siel:clocks``; the tree has not been tuned for them yet.
 
 What changed from the first run
 -------------------------------
