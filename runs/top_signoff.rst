@@ -81,4 +81,7 @@ GDS was merged, not on the layout:
 ``flow/stream_gds.py`` (commit 7896b15) renames the top's own vias and reads every file with
 same-named cells overwritten, the cell library last. In a stream of the same routed top, no
 child cell of ``dipper_channel`` differs from the partition's own GDS and no merged M6 shape
-bends in the regions of the markers. Neither check has been run again on that GDS yet.
+bends in the regions of the markers. On the GDS that it streams from the same routed top,
+``signoff run --only lvs`` passed every item (the cells, the wires, 0 shorts and 0 opens); its
+only failure was the pending row ``dipper_siel:lvs``, which then left ``signoff/pending``.
+drc has not been run on that GDS yet.
