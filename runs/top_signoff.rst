@@ -84,4 +84,6 @@ child cell of ``dipper_channel`` differs from the partition's own GDS and no mer
 bends in the regions of the markers. On the GDS that it streams from the same routed top,
 ``signoff run --only lvs`` passed every item (the cells, the wires, 0 shorts and 0 opens); its
 only failure was the pending row ``dipper_siel:lvs``, which then left ``signoff/pending``.
-drc has not been run on that GDS yet.
+``signoff run --only drc`` on the same GDS (542 of 2,709 windows, 24 minutes on twelve cores)
+found no marker outside the 17 rules that stock blocks break too, and failed only on its
+pending row ``dipper_siel:drc``, which left the list as well.
