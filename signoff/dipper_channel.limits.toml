@@ -36,3 +36,9 @@ macro_mw = { fakeram_256x64 = 5.0, fakeram7_64x256 = 7.0 }
 [[goal]]
 figure = "bench_throughput_pct"
 min = 100
+
+# outline frozen at RTL freeze: 197.1 um square, 63% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 38848
+max = 38849

@@ -101,3 +101,9 @@ macro_mw = { fakeregfile_128x64 = 4.0 }
 [[goal]]
 figure = "bench_throughput_pct"
 min = 100
+
+# outline frozen at RTL freeze: the L's bounding box, 627.588 x 426.06 um
+[[goal]]
+figure = "die_area_um2"
+min = 267389
+max = 267391
