@@ -125,12 +125,13 @@ CHANNEL_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
                $(shell awk -F'\t' 'NR > 1 { print $$2 }' $(MACRO_LIST) 2>/dev/null)
 CHANNEL_GDS = $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(CHANNEL)/final.gds: $(CHANNEL)/final.def $(MACRO_LIST)
+# The stream script writes no time stamp, so the same DEF always gives the same file.
+$(CHANNEL)/final.gds: $(CHANNEL)/final.def $(MACRO_LIST) flow/stream_gds.py
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 	    --output $(CHANNEL)/klayout.lyt --lef-files $(CHANNEL_LEFS) --reference-dir $(CHANNEL)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=dipper_channel -rd in_def=$(CHANNEL)/final.def \
-	    -rd in_files="$(CHANNEL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(CHANNEL)/klayout.lyt \
-	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(CHANNEL)/final_gds.log
+	klayout -zz -rd design_name=dipper_channel -rd in_def=$(CHANNEL)/final.def -rd block_files= \
+	    -rd cell_files="$(CHANNEL_GDS)" -rd tech_file=$(CHANNEL)/klayout.lyt -rd allow_empty='fakeram.*' \
+	    -rd rename_vias=0 -rd out_file=$@ -r flow/stream_gds.py 2>&1 | tee $(CHANNEL)/final_gds.log
 	! grep -q ERROR $(CHANNEL)/final_gds.log
 
 # final netlist, for simulation, flat timing and hand-off
@@ -268,7 +269,7 @@ $(TOP)/final.gds: $(TOP)/final.def $(CHANNEL)/final.gds $(VIEWS)/dipper_channel.
 	    --output $(TOP)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP)
 	klayout -zz -rd design_name=dipper_siel -rd in_def=$(TOP)/final.def -rd block_files=$(CHANNEL)/final.gds \
 	    -rd cell_files="$(CHANNEL_GDS)" -rd tech_file=$(TOP)/klayout.lyt -rd allow_empty='fake.*' \
-	    -rd out_file=$@ -r flow/stream_gds.py 2>&1 | tee $(TOP)/final_gds.log
+	    -rd rename_vias=1 -rd out_file=$@ -r flow/stream_gds.py 2>&1 | tee $(TOP)/final_gds.log
 	! grep -q ERROR $(TOP)/final_gds.log
 
 # picture of the routed top

@@ -1,7 +1,13 @@
-# Top GDS with the partition's own layout
+# GDS of either level: the partition with its cell library, the top with the partition's own
+# layout as well
 
 # Run as: klayout -zz -rd design_name=TOP -rd in_def=DEF -rd block_files="GDS ..."
-#   -rd cell_files="GDS ..." -rd tech_file=LYT -rd allow_empty=REGEX -rd out_file=GDS -r THIS
+#   -rd cell_files="GDS ..." -rd tech_file=LYT -rd allow_empty=REGEX -rd rename_vias=1|0
+#   -rd out_file=GDS -r THIS
+#
+# The file is written without time stamps, so that two streams of the same DEF give the same
+# bytes: the top's sign-off ties each partition to the checksum of the GDS that the partition's
+# own sign-off read, and a rebuild must not break that tie.
 #
 # The blocks' GDS files already hold the standard cells and the vias that the blocks use.
 # Read with the default conflict rule, each shared cell would get its shapes twice, and
@@ -32,14 +38,21 @@ layout = pya.Layout()
 layout.read(in_def, technology.load_layout_options)
 top_index = layout.cell(design_name).cell_index()
 
-# Empty every abstract that the DEF brought, and rename the vias and fill that it drew itself.
+# Empty every abstract that the DEF brought, and keep the vias and fill that it drew itself.
+# At the top (rename_vias=1) those take the top's name, so that they differ from the
+# partition's vias of the same name.
+try:
+    rename = rename_vias != "0"
+except NameError:
+    rename = True
 renamed = 0
 for cell in layout.each_cell():
     if cell.cell_index() == top_index:
         continue
     if cell.name.startswith("VIA_") or cell.name.endswith("_DEF_FILL"):
-        cell.name = f"{design_name}_{cell.name}"
-        renamed += 1
+        if rename:
+            cell.name = f"{design_name}_{cell.name}"
+            renamed += 1
         continue
     cell.clear()
 print(f"stream: {renamed} vias of {design_name} renamed")
@@ -73,5 +86,8 @@ for cell in result.each_cell():
 if errors:
     print(f"stream: {errors} errors, no GDS written")
     sys.exit(1)
-result.write(out_file)
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+result.write(out_file, save)
 print(f"stream: wrote {out_file}")
