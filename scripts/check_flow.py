@@ -12,6 +12,9 @@ ASYNCHRONOUS_INPUTS = {"rst_n", "reg_rst_n"}
 
 SLVT_LIMIT_PCT = 28.0
 
+# levels whose outline has a notch
+NOTCH_LEVELS = {"dipper_siel"}
+
 
 def fail(message):
     print(f"check_flow: FAIL: {message}")
@@ -28,14 +31,15 @@ def read_summary(path):
 
 
 def read_pending(path):
-    keys = set()
+    rows = {}
     if not path.exists():
-        return keys
+        return rows
     for line in path.read_text().splitlines():
         line = line.strip()
         if line and not line.startswith("#"):
-            keys.add(line.split()[0])
-    return keys
+            key, _, reason = line.partition(" ")
+            rows[key] = reason.strip()
+    return rows
 
 
 def check_setup_report(path):
@@ -103,6 +107,20 @@ def main():
             faults.append(f"{figure} is {value} and {args.pending} has no row {key}")
         if value == 0 and key in pending:
             faults.append(f"{figure} is 0, so the row {key} must leave {args.pending}")
+
+    # Markers at the notch's port pins, which the router raises against the die's outside.
+    # They stand in the pending list under a reason that starts with 'tool:'.
+    if args.level in NOTCH_LEVELS and args.stage == "final":
+        key = f"{args.level}_{args.stage}_notch_port_markers"
+        if "notch_port_markers" not in figures:
+            faults.append(f"{summary_path} has no notch_port_markers")
+        else:
+            value = int(figures["notch_port_markers"])
+            print(f"check_flow: notch_port_markers {value}, pending row {key}: {'yes' if key in pending else 'no'}")
+            if value > 0 and not pending.get(key, "").startswith("tool:"):
+                faults.append(f"notch_port_markers is {value} and {args.pending} has no row {key} with a 'tool:' reason")
+            if value == 0 and key in pending:
+                faults.append(f"notch_port_markers is 0, so the row {key} must leave {args.pending}")
 
     # SLVT share, at most 28% of the cells by the specification
     if "slvt_pct" not in figures:
