@@ -278,6 +278,28 @@ $(TOP)/dipper_siel_routed.png: $(TOP)/final.def flow/layout_picture.tcl
 	    openroad -no_splash -exit flow/layout_picture.tcl 2>&1 | tail -5
 top-routed-picture: $(TOP)/dipper_siel_routed.png
 
+# Port register skew of the routed top by interface, one corner a session. Every interface's
+# registers must lie within 25 ps of their clock's mean arrival at every corner, which leaves
+# margin to the specification's 35.7 ps window (5% of the period).
+PORT_SKEW_PS ?= 25.0
+PORT_SKEW_CORNERS := SS TT FF
+.PHONY: port-skew test-port-skew
+port-skew: $(foreach corner,$(PORT_SKEW_CORNERS),$(TOP)/reports/port_skew_$(corner).txt)
+	@cat $^ | grep "port_skew: corner"
+
+$(TOP)/reports/port_skew_%.txt: $(TOP)/final.odb $(TOP)/final.spef flow/port_skew.tcl
+	mkdir -p $(TOP)/reports
+	$(TOP_ENV) FLOW_CORNER=$* SKEW_WINDOW_PS=$(PORT_SKEW_PS) $(call layout_stage,flow/port_skew.tcl,$@.log)
+	grep -q "port_skew: corner $* worst .*, PASS$$" $@.log
+	grep "port_skew:" $@.log > $@
+
+# The same check with a 5 ps window must refuse the routed top.
+test-port-skew: $(TOP)/final.odb $(TOP)/final.spef
+	mkdir -p $(BUILD)/flow-scratch
+	$(TOP_ENV) FLOW_CORNER=SS SKEW_WINDOW_PS=5.0 $(call layout_stage,flow/port_skew.tcl,$(BUILD)/flow-scratch/port_skew_test.log)
+	grep -q "port_skew: corner SS worst .*, window 5.0 ps, FAIL$$" $(BUILD)/flow-scratch/port_skew_test.log
+	@echo "port register skew check refused a 5 ps window as it should"
+
 # Bump feed points of the top's IR analysis, in the sign-off configuration. The check fails
 # when the routed top's supply pins no longer match them.
 .PHONY: bump-sources check-bump-sources test-bump-sources
@@ -403,7 +425,8 @@ check-flow: $(CHANNEL)/final.odb $(TOP)/final.odb
 test-check-flow:
 	! python3 scripts/check_flow.py dipper_channel tests/cases/flow_bad --pending /dev/null
 	! python3 scripts/check_flow.py dipper_channel tests/cases/flow_bad_final --stage final --pending /dev/null
-	@echo "flow check refused tests/cases/flow_bad and flow_bad_final as it should"
+	! python3 scripts/check_flow.py dipper_siel tests/cases/flow_bad_notch --stage final --pending /dev/null
+	@echo "flow check refused tests/cases/flow_bad, flow_bad_final and flow_bad_notch as it should"
 
 # A stage's DEF is written together with its database.
 %.def: %.odb ;
