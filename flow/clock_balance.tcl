@@ -124,3 +124,103 @@ proc balance_port_registers {stage clock_name aim reach exclude} {
     puts "$stage: $moved of [llength $registers] port registers moved to other leaves"
     return $moved
 }
+
+# Give the port registers of a leaf that arrive more than the aim behind the port registers'
+# mean a leaf buffer of their own, a copy of a tree buffer further up the same branch, placed
+# among them and fed from that buffer's input net. The late registers of a leaf are few, and
+# lifting the whole leaf would move every other register on it as well.
+proc branch_port_registers {stage clock_name aim exclude} {
+    set block [ord::get_db_block]
+    set registers [port_register_clocks $clock_name $exclude]
+    set sum 0.0
+    foreach name $registers {
+        set sum [expr {$sum + [midway_arrival [get_pins $name]]}]
+    }
+    set mean [expr {$sum / [llength $registers]}]
+
+    # group the late registers by leaf
+    set late [dict create]
+    foreach name $registers {
+        set off [expr {[midway_arrival [get_pins $name]] - $mean}]
+        if {$off <= $aim} continue
+        set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+        dict lappend late [$net getName] [list $name $off]
+    }
+
+    set branches 0
+    dict for {leaf_name members} $late {
+        set net [$block findNet $leaf_name]
+        set leaf {}
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set leaf [$pin getInst]
+            }
+        }
+        if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+
+        # the group's worst lateness, and the middle of its registers
+        set worst 0.0
+        set x_sum 0
+        set y_sum 0
+        foreach member $members {
+            lassign $member name off
+            set worst [expr {max($worst, $off)}]
+            lassign [[[sta::sta_to_db_pin [get_pins $name]] getInst] getLocation] x y
+            incr x_sum $x
+            incr y_sum $y
+        }
+        set x [expr {$x_sum / [llength $members]}]
+        set y [expr {$y_sum / [llength $members]}]
+
+        # Walk up the branch and take the buffer whose output arrival, less the leaf's,
+        # best cancels the lateness.
+        set leaf_arrival [midway_arrival [get_pins [$leaf getName]/Y]]
+        set best {}
+        set best_off $worst
+        set up [[$leaf findITerm A] getNet]
+        while {1} {
+            set driver {}
+            foreach pin [$up getITerms] {
+                if {[$pin isOutputSignal]} {
+                    set driver [$pin getInst]
+                }
+            }
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+            set new_off [expr {$worst - ($leaf_arrival - [midway_arrival [get_pins [$driver getName]/Y]])}]
+            if {abs($new_off) < abs($best_off) - 5.0 && $new_off > -$aim} {
+                set best $driver
+                set best_off $new_off
+            }
+            if {$new_off < 0} break
+            set up [[$driver findITerm A] getNet]
+        }
+        if {$best eq ""} {
+            puts [format "$stage: no branch found for %d port registers on %s, %.1f ps behind the mean" \
+                [llength $members] $leaf_name $worst]
+            continue
+        }
+
+        # copy the chosen buffer among the registers
+        regsub -all {[^A-Za-z0-9_]} $leaf_name _ stem
+        set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_port_${stage}_$stem]
+        set feed [odb::dbNet_create $block clknet_port_${stage}_$stem]
+        $feed setSigType CLOCK
+        [$buffer findITerm A] connect [[$best findITerm A] getNet]
+        [$buffer findITerm Y] connect $feed
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        foreach member $members {
+            set pin [sta::sta_to_db_pin [get_pins [lindex $member 0]]]
+            $pin disconnect
+            $pin connect $feed
+        }
+        incr branches
+        puts [format "$stage: %d port registers of %s on a copy of %s, %.1f ps behind the mean before, about %.1f after" \
+            [llength $members] $leaf_name [$best getName] $worst $best_off]
+    }
+    if {$branches} {
+        global_connect
+    }
+    puts "$stage: $branches branches of their own for late port registers"
+    return $branches
+}

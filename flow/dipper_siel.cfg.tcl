@@ -249,6 +249,12 @@ set eco_port_buffer BUFx2_ASAP7_75t_R
 # move to a leaf within 30 um whose registers lie nearer it, on the extracted wires. The move at
 # the tree works on estimates, and routing left some of them up to 57 ps from the mean.
 set eco_port_skew_aim [list clk 25.0 30.0 {clk reg_clk rst_n reg_rst_n scan_en test_mode}]
+
+# Port registers of clk more than 20 ps behind that mean on the routed wires get a leaf buffer
+# of their own, fed higher up their branch, in the electrical ECO and again in the timing ECO.
+# Routing left the output stream's four control registers 35 ps behind it at the slow corner,
+# on a leaf that no nearer leaf could replace.
+set eco_port_branch_aim [list clk 20.0 {clk reg_clk rst_n reg_rst_n scan_en test_mode}]
 set eco_hold_margin 4.0
 set finish_stage 8_eco_timing
 

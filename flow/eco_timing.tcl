@@ -44,6 +44,9 @@ set before [net_pins]
 if {[info exists eco_port_skew_aim]} {
     balance_port_registers eco {*}$eco_port_skew_aim
 }
+if {[info exists eco_port_branch_aim]} {
+    branch_port_registers eco_timing {*}$eco_port_branch_aim
+}
 if {[info exists repair_dont_use]} {
     set_dont_use $repair_dont_use
 }
