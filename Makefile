@@ -358,7 +358,7 @@ equivalence-top: $(EQ_TOP_ODB)
 # Each unit test as NAME:FIGURE:BOUND. A test passes when it prints PASS and its figure is
 # no higher than the bound.
 UNIT_SEED ?= 1
-UNIT_TESTS ?= dipper_lane_test:pass_cycles:10 dipper_fetch_test:fetch_cycles:5
+UNIT_TESTS ?= dipper_lane_test:pass_cycles:10 dipper_fetch_test:fetch_cycles:5 dipper_contention_test:contended_fetch_cycles:5
 unit_word = $(word $(2),$(subst :, ,$(filter $(1):%,$(UNIT_TESTS))))
 
 unit-tests: $(foreach test,$(UNIT_TESTS),unit-$(firstword $(subst :, ,$(test))))
