@@ -89,6 +89,14 @@ module dipper_contention_test;
   int waited_windows;
   int contended_worst;
   int uncontended_worst;
+  int stalled_cycles;
+
+  // and the whole test
+  int total_windows;
+  int total_contended;
+  int total_buffered;
+  int total_waited;
+  int total_contended_worst;
   int bank_contended [BANKS];
 
   // A write into a bank that a window read asks for in the same cycle is a contended read.
@@ -235,8 +243,6 @@ module dipper_contention_test;
   longint beats_accepted;
   level_t setting;
 
-  int stalled_cycles;
-
   always @(posedge clk) begin
     if (rec_tvalid && rec_tready) begin
       beats_accepted++;
@@ -274,13 +280,33 @@ module dipper_contention_test;
       waited_cycles++;
     end
     repeat (100) @(negedge clk);
-    $display("contention test: after %s, %0d windows, %0d contended, %0d read from the write buffer, %0d held at the queue head",
+    $display("contention test: %s, %0d windows, %0d contended, %0d read from the write buffer, %0d held at the queue head",
              name, windows, contended_windows, buffered_windows, waited_windows);
-    $display("contention test: after %s, worst %0d cycles contended and %0d cycles not, replay stalled %0d cycles",
+    $display("contention test: %s, worst %0d cycles contended and %0d cycles not, replay stalled %0d cycles",
              name, contended_worst, uncontended_worst, stalled_cycles);
+
+    // add the phase to the totals and start the next one from zero
+    total_windows += windows;
+    total_contended += contended_windows;
+    total_buffered += buffered_windows;
+    total_waited += waited_windows;
+    if (contended_worst > total_contended_worst) begin
+      total_contended_worst = contended_worst;
+    end
+    clear_phase();
   endtask
 
-  // a burst of n crossings in one beat, then one crossing a write-buffer depth of beats on
+  function automatic void clear_phase();
+    windows = 0;
+    contended_windows = 0;
+    buffered_windows = 0;
+    waited_windows = 0;
+    contended_worst = 0;
+    uncontended_worst = 0;
+    stalled_cycles = 0;
+  endfunction
+
+  // bursts of one to eight crossings in a beat, each followed by one crossing eight beats on
   function automatic dipper_record sweep_record(int beats, int period, dipper_random rng);
     dipper_crossing crossings [$];
     int burst;
@@ -309,12 +335,12 @@ module dipper_contention_test;
     cfg_data = '0;
     cycle = 0;
     errors = 0;
-    windows = 0;
-    contended_windows = 0;
-    buffered_windows = 0;
-    waited_windows = 0;
-    contended_worst = 0;
-    uncontended_worst = 0;
+    clear_phase();
+    total_windows = 0;
+    total_contended = 0;
+    total_buffered = 0;
+    total_waited = 0;
+    total_contended_worst = 0;
     foreach (bank_contended[j]) begin
       bank_contended[j] = 0;
     end
@@ -323,7 +349,6 @@ module dipper_contention_test;
     measuring = 0;
     responses = 0;
     beats_accepted = 0;
-    stalled_cycles = 0;
     #0.1;
     rng = new(longint'(seed));
 
@@ -372,6 +397,8 @@ module dipper_contention_test;
     end
     end_phase("revisits");
 
+    $display("contention test: all phases, %0d windows, %0d contended, %0d read from the write buffer",
+             total_windows, total_contended, total_buffered);
     for (int j = 0; j < BANKS; j++) begin
       $display("contention test: bank %0d, %0d contended reads", j, bank_contended[j]);
       if (bank_contended[j] == 0) begin
@@ -383,20 +410,20 @@ module dipper_contention_test;
       errors++;
       $display("MISMATCH: %0d candidates never fetched", expected_k.size());
     end
-    if (buffered_windows == 0) begin
+    if (total_buffered == 0) begin
       errors++;
       $display("MISMATCH: no window read a word from the write buffer");
     end
-    if (waited_windows != 0) begin
+    if (total_waited != 0) begin
       errors++;
       $display("MISMATCH: %0d windows waited at the queue head for a lane or a formatter entry",
-               waited_windows);
+               total_waited);
     end
-    if (contended_windows == 0) begin
+    if (total_contended == 0) begin
       $display("FIGURE contended_fetch_cycles missing");
       $display("FAIL");
     end else begin
-      $display("FIGURE contended_fetch_cycles %0d", contended_worst);
+      $display("FIGURE contended_fetch_cycles %0d", total_contended_worst);
       if (errors == 0) begin
         $display("PASS");
       end else begin
