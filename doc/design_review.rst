@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before any design work, by workin
 cases through it: area and pin counts against the floorplan, timing budgets across boundaries
 and corners, clock and power plans, and the design's own hazards. A second review of the plan
 added cases P1 to P6. Every fix below is in :doc:`specification` and :doc:`interface`. The
-last column names the test or run that covers the case, and says so where it does not exist
-yet.
+last column names the testbench test, unit test, make target or run record that gives the
+evidence for each case.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +56,7 @@ yet.
      - Rounding the phase to nearest asks for word 64 for fractions of 63.5/64 and above.
      - moderate
      - The phase is the time's fraction truncated to six bits.
-     - lane unit test, partition ``fractions``
+     - unit test ``dipper_lane_test``, partition ``fractions``
    * - R9
      - A core reset clears an acknowledged read's data, which the register side then returns as valid.
      - moderate
@@ -71,17 +71,17 @@ yet.
      - An outline sized from the synthesized area misses 63% once placed, ending at 68 to 72%.
      - serious
      - Outline = (1.3 x first-synthesis cell area + macro area) / 0.63, confirmed by a trial placement with scan flops.
-     - ``runs/partition_first_placement.rst``, floorplan check
+     - ``runs/partition_first_placement.rst`` (59.3% placed), ``make check-floorplan`` (58% to 66% placed), partition's final whole run at 62.3% routed (``runs/closure.rst``)
    * - R12
      - At 50 um bumps the top's SRAM current alone uses 2.0% of IR drop, while the partition needs 0.2 to 0.5%.
      - moderate
      - The 3% is shared as 0.5% in the partition and 2.5% at the top, with bumps on a 40 um pitch for each rail.
-     - partition IR check in ``runs/partition_signoff.rst``: 0.80%, open; top not run yet
+     - sign-off's ``ir`` check. Last evidence: both levels' whole runs on the layout of f2e2b07 (``runs/closure.rst``). The partition's passed at 0.29% on VDD and 0.31% on VSS. The top's fourth run passed at 2.03% on VDD and 1.92% on VSS and was stopped before its clock audit. The layout of 50b0bd5 has had no whole run.
    * - R13
      - Sign-off adds ``macro_mw`` to the macro Liberty's own power, which already counts about 3.8 mW a clock pin.
      - moderate
      - Sign-off gets a run-time copy of each macro Liberty without power tables.
-     - partition power in ``runs/partition_signoff.rst``: the memories give 61.10 mW, their figures alone
+     - sign-off's ``power`` check on the Liberty copies that ``scripts/macro_list.tcl`` writes. The memories gave 61.10 mW, the specification's figures alone, in the partition's first whole run on 557eb6b (``runs/partition_signoff.rst``). Last evidence: ``power`` passed in the partition's final whole run on f2e2b07 (83.90 mW in all) and in the top's fourth run on the same layout (``runs/closure.rst``), which recorded no memory share.
    * - P1
      - Four records of one channel in a row in merged order, released one a channel a cycle, give 16 records in 12 cycles against 8, so replay falls to 67%.
      - serious
@@ -101,7 +101,7 @@ yet.
      - A record set whose last edge leaves long before the record ends, or that has no edge, has no beat to carry ``edge_tlast``.
      - serious
      - Every set ends with a set-end beat of its own (``edge_tkeep`` zero, ``edge_tlast`` set), queued as an entry with bit 63 set.
-     - every top run checks set-end beats; top ``boundaries`` (empty set)
+     - the top bench checks every set-end beat in every test; top ``boundaries`` (empty set)
    * - P5
      - A disabled channel that receives no record never ends its set, so the merge hangs.
      - serious
