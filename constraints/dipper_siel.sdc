@@ -53,9 +53,16 @@ if {$mode eq "shift"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
-# port budgets
-set core_outside [at_mean_arrival clk]
-set reg_outside [at_mean_arrival reg_clk]
+# Port budgets count from the register nearest the mean clock arrival of this level's own
+# registers. A flat reading across the partitions gives that register in port_reference,
+# because there the partitions' registers, which lie deeper in the tree, would join the mean.
+if {[info exists ::port_reference]} {
+    set core_outside [list -clock clk -reference_pin [get_pins [dict get $::port_reference clk]]]
+    set reg_outside [list -clock reg_clk -reference_pin [get_pins [dict get $::port_reference reg_clk]]]
+} else {
+    set core_outside [at_mean_arrival clk]
+    set reg_outside [at_mean_arrival reg_clk]
+}
 set record_ports [get_ports {rec*_tdata[*] rec*_tvalid rec*_tlast}]
 set edge_ports [get_ports {edge_tdata[*] edge_tkeep[*] edge_tvalid edge_tlast}]
 set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]

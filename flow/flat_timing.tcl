@@ -64,6 +64,48 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 puts "flat: $design in mode $mode at corner $corner, partition copies $copies"
 
+# Give the port budgets the reference that the top has when each partition is a hardened
+# block, as sign-off reads it: the register nearest the mean clock arrival of the top's own
+# registers. The partitions' registers lie about 40 ps deeper in the tree at the fast corner,
+# and with them in the mean the budgets would count from a later register than the top's.
+proc own_reference {clock copies} {
+    set arrivals [dict create]
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        set inside 0
+        foreach copy $copies {
+            if {[string match $copy/* $name]} {
+                set inside 1
+            }
+        }
+        if {$inside} continue
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} continue
+        if {[string match ICG* [get_property $cell ref_name]]} continue
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {$late eq "" || $early eq ""} continue
+        dict set arrivals $name [expr {($late + $early) / 2.0}]
+    }
+    if {![dict size $arrivals]} {
+        error "flat: no register of the top's own on $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set best ""
+    dict for {name arrival} $arrivals {
+        if {$best eq "" || abs($arrival - $mean) < $best_gap} {
+            set best $name
+            set best_gap [expr {abs($arrival - $mean)}]
+        }
+    }
+    puts [format "flat: port budgets of %s count from %s, %.1f ps from the mean of %d registers of the top's own" \
+        $clock $best $best_gap [dict size $arrivals]]
+    return $best
+}
+set ::port_reference [dict create clk [own_reference clk $copies] reg_clk [own_reference reg_clk $copies]]
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
 # Count nets with loads that the files describe in part or not at all. A driver alone on its
 # net (such as an unused adder output) is left out.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
