@@ -296,7 +296,7 @@ $(TOP)/reports/port_skew_%.txt: $(TOP)/final.odb $(TOP)/final.spef flow/port_ske
 # The same check with a 5 ps window must refuse the routed top.
 test-port-skew: $(TOP)/final.odb $(TOP)/final.spef
 	mkdir -p $(BUILD)/flow-scratch
-	$(TOP_ENV) FLOW_CORNER=SS SKEW_WINDOW_PS=5.0 $(call layout_stage,flow/port_skew.tcl,$(BUILD)/flow-scratch/port_skew_test.log)
+	! $(TOP_ENV) FLOW_CORNER=SS SKEW_WINDOW_PS=5.0 $(call layout_stage,flow/port_skew.tcl,$(BUILD)/flow-scratch/port_skew_test.log)
 	grep -q "port_skew: corner SS worst .*, window 5.0 ps, FAIL$$" $(BUILD)/flow-scratch/port_skew_test.log
 	@echo "port register skew check refused a 5 ps window as it should"
 
