@@ -15,9 +15,14 @@ LAYOUT_HOOKS := tools/layout_hooks.tcl
 EQ_THREADS ?= 4
 SIM_THREADS ?= 2
 
+# How an x of the reference counts, by design. The top's record gates read their three-entry
+# FIFO past its end, which the reference writes as x, and the netlist may hold anything there.
+EQ_GOLDEN_X_dipper_channel := free
+EQ_GOLDEN_X_dipper_siel := dont_care
+
 # $(call equivalence,TOP,ODB,WORK_DIR,BLACK_BOXES,CLOCKS,SCAN_ENABLE,SCAN_OUT,SOURCES,RESETS), each reset as PORT=LEVEL
 equivalence = mkdir -p $(3) && tools/equivalence.sh --top $(1) --odb $(2) --work $(3) \
-    $(addprefix --blackbox ,$(4)) $(addprefix --clock ,$(5)) \
+    --golden-x $(or $(EQ_GOLDEN_X_$(1)),free) $(addprefix --blackbox ,$(4)) $(addprefix --clock ,$(5)) \
     $(if $(6),--scan-enable $(6)) $(if $(7),--scan-out $(7)) $(addprefix --reset ,$(9)) \
     --threads $(EQ_THREADS) -- $(8) 2>&1 | tee $(3).log
 
