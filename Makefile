@@ -348,12 +348,12 @@ equivalence-channel: $(EQ_CHANNEL_ODB)
 	$(call equivalence,dipper_channel,$(EQ_CHANNEL_ODB),$(BUILD)/equivalence/dipper_channel,$(call design_macros,dipper_channel),$(call design_clocks,dipper_channel),scan_en,scan_out,-y models $(CHANNEL_RTL))
 
 # routed top against its RTL, with the partitions and memories as black boxes compared at
-# their pins, scan_en held low, scan_out left out, and both resets named so that the proof
-# starts from the reset state
+# their pins, scan_en held low and scan_out left out, from any power-up state. Other proofs
+# of the top are in tools/equivalence.mk.
 EQ_TOP_ODB ?= $(TOP)/final.odb
 equivalence-top: $(EQ_TOP_ODB)
 	@test -n "$(TOP_RTL)" || { echo "no RTL files for dipper_siel"; exit 1; }
-	$(call equivalence,dipper_siel,$(EQ_TOP_ODB),$(BUILD)/equivalence/dipper_siel,$(call design_macros,dipper_siel),$(call design_clocks,dipper_siel),scan_en,scan_out,-y models $(TOP_RTL),rst_n=0 reg_rst_n=0)
+	$(call equivalence,dipper_siel,$(EQ_TOP_ODB),$(BUILD)/equivalence/dipper_siel,$(call design_macros,dipper_siel),$(call design_clocks,dipper_siel),scan_en,scan_out,-y models $(TOP_RTL))
 
 # Each unit test as NAME:FIGURE:BOUND. A test passes when it prints PASS and its figure is
 # no higher than the bound.
@@ -391,7 +391,7 @@ mutants:
 	signoff run signoff/dipper_siel.toml --only coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-mutants-top
 
 # The routed top against its RTL and its synthesis netlist, by sign-off's rtl and equiv checks.
-# The equivalence tool's own proof of the top (equivalence-top) ends without an answer.
+# The equivalence tool's own proof of the top is equivalence-top.
 equiv-top: $(TOP)/final.def
 	signoff run signoff/dipper_siel.toml --only rtl,equiv -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-equiv-top
 
@@ -418,3 +418,4 @@ ci:
 	$(MAKE) -j $(CI_JOBS) $(CI_PARTS)
 include tests/netlist/netlist.mk
 include flow/flat.mk
+include tools/equivalence.mk
