@@ -435,7 +435,8 @@ test-check-flow:
 # sign-off function checks at four cores each and the layout at eight threads.
 CI_JOBS ?= 3
 CI_PARTS := bench unit-tests test-check-flow test-check-flat flow-ci-top check-flow equivalence-channel \
-            equiv-top netlist-ci flat-timing port-skew test-port-skew mutants
+            equiv-top equivalence-top test-equivalence-top netlist-ci flat-timing port-skew test-port-skew \
+            mutants
 
 ci:
 	$(MAKE) -j $(CI_JOBS) $(CI_PARTS)
