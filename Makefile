@@ -418,3 +418,4 @@ ci:
 	$(MAKE) -j $(CI_JOBS) $(CI_PARTS)
 include tests/netlist/netlist.mk
 include flow/flat.mk
+include flow/handoff.mk
