@@ -419,3 +419,4 @@ ci:
 include tests/netlist/netlist.mk
 include flow/flat.mk
 include flow/handoff.mk
+include flow/release.mk
