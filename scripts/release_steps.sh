@@ -7,7 +7,8 @@ make_command=${MAKE:-make}
 signoff_jobs=${SIGNOFF_JOBS:-14}
 step_timeout=${RELEASE_STEP_TIMEOUT:-21600}
 
-# NAME|STEPS IT NEEDS|COMMAND, in the order they run. RELEASE_STEPS may name another table.
+# NAME|STEPS IT NEEDS|COMMAND, in the order they run. RELEASE_STEPS may give another table,
+# and RELEASE_ONLY the names of the steps to run.
 read -r -d '' default_steps <<EOF
 channel-final||$make_command channel-final
 channel-netlist|channel-final|$make_command build/dipper_channel/final.v
@@ -43,6 +44,15 @@ for row in "${rows[@]}"; do
     names+=("$name")
     log="$log_dir/$name.log"
     printf 'release: [%2d/%d] %-20s ' "$number" "$total" "$name"
+
+    # A step left out by RELEASE_ONLY counts as failed, since the release is then incomplete.
+    if [ -n "${RELEASE_ONLY:-}" ] && [[ " $RELEASE_ONLY " != *" $name "* ]]; then
+        result[$name]="FAIL, left out by RELEASE_ONLY"
+        echo "left out by RELEASE_ONLY" > "$log"
+        failed=$((failed + 1))
+        echo "${result[$name]}"
+        continue
+    fi
 
     # Skip a step whose inputs come from a failed step, and count it as failed.
     missing=""
