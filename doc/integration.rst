@@ -1,58 +1,170 @@
-Integration notes
+Integration guide
 =================
 
-Dipper-SIEL is delivered as one hardened top, ``dipper_siel``, that contains four copies of
-the hardened channel partition ``dipper_channel``. This document states what the chip around
-it must provide and what the block assumes.
+Dipper-SIEL is delivered as one hardened top, ``dipper_siel``, an L-shaped block of
+627.588 x 426.06 um that contains four copies of the hardened channel partition
+``dipper_channel`` (197.1 x 197.1 um) and eight register files. This guide gives what the chip
+around it must provide and what the block assumes: the hand-off views, clocks, resets, scan,
+ports, power and memories.
+
+Every figure below names the run that made it. Three runs are used throughout.
+
+=======================  ==========================================================================
+Run                      What was run
+=======================  ==========================================================================
+hand-off run             ``make handoff`` and ``make check-views`` on commit 555c3df (clean tree),
+                         from the final databases of the top's layout of 50b0bd5 and the
+                         partition's layout of f2e2b07
+release trial            ``make signoff`` with ``RELEASE_ONLY`` naming its cheap steps, on commit
+                         b6597f8 with the same databases and hand-off, after ``make flat-timing``
+whole runs on f2e2b07    the last whole sign-off runs of both levels (``runs/closure.rst``)
+=======================  ==========================================================================
 
 Placement and neighbours
 ------------------------
 
-The top's outline is an L. The acquisition-memory controller fills the notch cut from the
-southeast corner, a quarter of the bounding box, and abuts the block on the notch's two edges.
-Record streams 0 to 2 enter on the notch's north edge and record stream 3 on its west edge.
-The edge stream leaves on the west edge, the register port sits on the north edge near the
-west end, and ``clk`` enters on the north edge between chan0 and chan1.
+The acquisition-memory controller fills the notch cut from the southeast corner, a quarter of
+the bounding box (313.794 x 213.03 um), and abuts the block on the notch's two edges. Record
+streams 0 to 2 enter on the notch's north edge and record stream 3 on its west edge. The edge
+stream leaves on the west edge, the register port sits at the west end of the north edge, and
+``clk`` enters on the north edge between chan0 and chan1. No scan port is on a notch edge.
 
-The record streams carry a budget of 250 ps outside the block in each direction because the
-memory controller abuts it, and the edge stream 360 ps. The register port has 5 ns each way on
-``reg_clk``. Every budget counts from the mean clock arrival at the block's port registers.
+Hand-off views
+--------------
 
-Power
------
+``make handoff`` writes one folder for each level, ``build/handoff/dipper_siel`` and
+``build/handoff/dipper_channel``, from the final databases alone. The target has no hand step,
+so you run it again after any change to the layout.
 
-The top routes signals on M1 to M7. M8 and M9 carry power only, as straps fed by the package
-bumps. The static drop limit of 3% per rail is shared out as 0.5% inside each partition and
-2.5% at the top, because the partition is fed on M6 over its whole area while the top carries
-every partition's current from the bumps.
+===========================  ==================================================================
+File                         Contents and how it is made
+===========================  ==================================================================
+``NAME.gds``                 copy of ``build/NAME/final.gds``. The top's GDS holds the
+                             partitions' GDS and the standard cells, as sign-off reads it.
+                             The memories are empty cells (see Memories).
+``NAME.lef``                 abstract. The partition's is the one the top was built on. The
+                             top's is written by ``write_abstract_lef -bloat_occupied_layers``
+                             from its final database, so every used layer is blocked except
+                             at the pins.
+``NAME_slow.lib``,           timing models at SS (0.63 V, 100 C), TT and FF, each written by
+``NAME_typical.lib``,        ``flow/block_views.tcl`` in a session that holds its own corner
+``NAME_fast.lib``            alone. The top's session reads the partition's model of the same
+                             corner.
+``NAME.v``                   final netlist without taps, fill and decaps
+                             (``flow/write_netlist.tcl``). The copy is refused if any remain.
+``NAME.spef``                extracted wires of the final layout. ASAP7 has one extraction rule
+                             set, so this one file serves all three corners.
+``NAME_func.sdc``,           constraints of each mode as the timer holds them behind the clock
+``NAME_shift.sdc``           tree (``flow/handoff_sdc.tcl``)
+``manifest.tsv``             size and sha256 of every other file, with the commit, whether the
+                             work tree was clean, the run, and the checksums of the databases
+                             that the files come from
+===========================  ==================================================================
 
-The block assumes VDD and VSS bumps on a 40 um pitch for each rail, each feeding the M9 straps
-under its pad. Each rail's bumps form a square 40 um array on the crossings of its M9 straps,
-40 um apart, with its M8 straps, 8 um apart, so the VSS bumps are offset from the VDD bumps by
-20 um in x and in y.
-The IR analysis takes a 16 um pad and feeds the M9 strap at 4 um steps along the pad. A
-coarser bump pitch, a smaller pad or bumps away from the strap crossings must be checked again
-with the top's IR analysis.
+The timing models are written in mode ``layout`` (``func`` with ``scan_en`` free), so the scan
+arcs are in them, and from constraints without ``set_driving_cell``. A model written with a
+driving cell counts that cell into every arc and hides hold at the next level. The models
+carry the clock insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+of ``clk`` and ``reg_clk``.
 
-IR analysis uses 5 mW for each 256x64 SRAM, 7 mW for each 64x256 SRAM and 4 mW for each 128x64
-register file at full rate. The kit's macro Liberty carries placeholder clock energy (about
-3.8 mW a clock pin at 1.40 GHz, twice that for the two-clock register file), which sign-off
-would add to these figures. The flow therefore gives sign-off a run-time copy of each macro
-Liberty with its power tables removed, so the figures above stand alone.
+The constraints are written by ``write_sdc`` from a session that read the project's SDC on the
+extracted wires with both corners loaded, as the finish stage does. You can read them without
+this repository. They source no helper, name no file, and give every port delay with the
+clock pin of the register nearest the mean clock arrival (``-reference_pin``), which the
+project's constraints compute at run time. Every clock is propagated. Times are in ps and
+capacitances in fF, and the driving cell names no library, so the file reads at any corner.
+The script refuses to write a file that fails any of these points.
 
-Memories
---------
+Read-back check
+~~~~~~~~~~~~~~~
 
-The memory release withdraws the single-port 256x128 SRAM. A script builds the project's
-macro list from the platform with that shape removed, the flow reads macros only from the list,
-and the same script fails on any netlist that instances the withdrawn shape. The SRAM
-libraries are typical only and carry a 10% derate in every timing analysis, so figures that
-rest on them are estimates.
+``make check-views`` checks both folders against their manifests, then times the top in
+OpenROAD from the views alone (the top's netlist, SPEF and ``func`` constraints with the
+partition's model), one corner a session, and compares the worst slacks with the finish
+stage's figures for the same corner in ``build/dipper_siel/9_finish.log``. It fails when a
+figure differs by more than 5 ps, when a file or figure is missing or can't be parsed, or when
+a net with loads lacks wires. When a flat timing summary of the same wires exists
+(``make flat-timing``), the top's own endpoints are compared with it too, and a summary older
+than the top's SPEF fails the check. ``make test-check-views`` shows the check refusing
+a 20 ps higher setup uncertainty and a manifest from another run
+(``tests/cases/views_bad``).
 
-Software
---------
+========  ======  ==========  ===========  ==========  =====================  ==========
+Corner    Check   Views (ps)  Flow (ps)    Difference  Flat, top's own (ps)   Difference
+========  ======  ==========  ===========  ==========  =====================  ==========
+SS        setup   +13.1       +12.2        +0.9        +12.2                  +0.9
+SS        hold    +20.6       +20.6        0.0         +16.0                  +4.6
+FF        setup   +153.5      +153.5       0.0         +148.6                 +4.9
+FF        hold    +7.8        +7.8         0.0         +7.8                   0.0
+========  ======  ==========  ===========  ==========  =====================  ==========
 
-After power-up and after every core reset, you must:
+The comparison with the flow is from the hand-off run, and the release trial gave the same
+figures. The flat figures come from the release trial. Against the
+flow the views agree within 0.9 ps. Against flat timing the top's own endpoints agree within
+4.9 ps, so the 5 ps bound is nearly used up there. Note that the views read the hold of the
+top's own registers at SS 4.6 ps better than flat timing does.
+
+The partition's own constraints, read once on its extracted wires, give the finish stage's
+slow setup (+13.4 ps) and both holds (+21.7 and +7.4 ps), but a fast setup of +219.3 ps
+against +188.2 ps in the finish stage's log. The finish stage reads the constraints twice,
+before and after extraction, and the cause of the difference was not looked into. The
+read-back check does not time the partition alone.
+
+Clocks
+------
+
+=========  ============================  ==========================  ======================
+Clock      Period                        Uncertainty setup / hold    Port
+=========  ============================  ==========================  ======================
+clk        714 ps (1.40 GHz)             20 ps / 8 ps                ``clk``, north edge
+reg_clk    10 ns (100 MHz)               300 ps / 8 ps               ``reg_clk``, north edge
+=========  ============================  ==========================  ======================
+
+``reg_clk`` is asynchronous to ``clk``. In mode ``shift`` both clocks have a 10 ns period.
+
+The timing models give the insertion delay from each clock port to the block's sinks at an
+input transition of 0 ps, rising edge (hand-off run):
+
+=========  ==========================  ==========================  ==========================
+Clock      SS min / max (ps)           TT min / max (ps)           FF min / max (ps)
+=========  ==========================  ==========================  ==========================
+clk        454 / 583                   352 / 439                   294 / 356
+reg_clk    146 / 167                   114 / 130                   96 / 109
+=========  ==========================  ==========================  ==========================
+
+A chip clock tree that reads the models' clock tree paths balances against these figures. Your
+own registers that talk to the block's ports must see the clock edge when the block's port
+registers do, because every port budget counts from the clock pin of the register nearest the
+port registers' mean arrival. The read-back check prints that register's arrival after the
+clock port (hand-off run):
+
+=========  ============================================  =================  =================
+Clock      Reference register                            SS early / late    FF early / late
+=========  ============================================  =================  =================
+clk        ``g_channel[1].u_link_master.tx_data[4]``     501.3 / 575.7 ps   310.8 / 356.1 ps
+reg_clk    ``u_reg_port.hold_wdata[7]``                  168.6 / 194.4 ps   104.6 / 120.5 ps
+=========  ============================================  =================  =================
+
+Any lateness of your neighbouring registers' clock beyond that arrival comes out of the port
+budgets below. Inside the block, the clock tree keeps the port registers of ``clk`` within
+sign-off's window of 35.7 ps around their mean arrival. The worst of them lay 35.4 ps from it
+in a timing session of the flow on the routed top of f2e2b07 (``runs/closure.rst``), so the
+margin is small.
+
+Resets
+------
+
+``rst_n`` (core) and ``reg_rst_n`` (register port) are asynchronous and active low. Each goes
+to a reset synchronizer of its own clock, so both clocks must run while a reset is asserted.
+The core reset then acts synchronously and is pipelined to the partitions. ``reg_ack`` is low
+from the third rising edge of ``reg_clk`` after ``reg_rst_n`` falls, and ``rec*_tready`` and
+``edge_tvalid`` are low from the fourth rising edge of ``clk`` after ``rst_n`` falls, until
+the reset has ended. The constraints bound each reset's wire to its synchronizer to 714 ps and
+check no hold on it, so you only need to deliver a clean level.
+
+The two resets need no order. A register request made while the core is in reset is held until
+the core has left reset and all four partitions have reported, and a register-port reset
+leaves the core's streams running. After power-up and after every core reset, software must:
 
 1. Wait until ``STATUS`` bits 4:1 show that all four channels have reported their reset done.
    Register requests before that are held, not refused.
@@ -62,3 +174,175 @@ After power-up and after every core reset, you must:
 3. Write each channel's ``LEVEL`` and each ``DESKEW``.
 4. Write ``CONTROL`` with the channels in use and, after a core reset in mid-acquisition, the
    number of record ends each channel must drop so that all of them resume at the same record.
+
+Scan
+----
+
+The block has 20 scan chains. In shift mode ``scan_en`` is held at 1 and both clocks run at
+100 MHz from one tester clock. ``scan_en`` is also the test enable of every clock gate, so
+every scan register shifts. Each scan flop (``SDFH*``) drives the chain from its inverted
+output, so a chain with an odd number of flops inverts. Chains 4C to 4C+3 pass through
+partition C, and chains 16 to 19 through the top's own logic.
+
+==========  =======================  =====================  ==========  ===========================
+Chains      Scan registers a chain   Inverting              Ports on    Stretch (um)
+==========  =======================  =====================  ==========  ===========================
+0 to 3      4,653, 4,654, 4,654,     chain 0                west        y 225.1 to 225.8 (M4)
+            4,654 (chan0)
+4 to 7      same, chan1              chain 4                north       x 419.4 to 420.1 (M5)
+8 to 11     same, chan2              chain 8                east        y 225.1 to 225.8 (M4)
+12 to 15    same, chan3              chain 12               south       x 206.6 to 219.4 (M5)
+16          2,048 and two lockup     no                     west        y 196 (M4)
+            latches
+17          2,049                    yes                    south       x 20.1 to 43.1 (M5)
+18          2,048                    no                     south       x 229.5 to 238.4 (M5)
+19          2,049                    yes                    east        y 215.1 (M4)
+==========  =======================  =====================  ==========  ===========================
+
+The longest chain has 4,654 flops, so a full load takes 4,654 shift cycles. The counts come
+from the flow's chain lists (``build/NAME/scan_chains.txt``) and from the floorplan check of
+the release trial, which found 18,615 scan flops in each partition and 8,194 at the top on the
+routed databases. The
+inversion follows from the counts. The last scan shift simulation of both routed netlists
+(``make netlist-ci``) shifted every chain with these lengths and polarities on the netlists of
+f2e2b07. It was not run again on the layout of 50b0bd5, whose netlist adds one buffer on
+``reg_rst_n``.
+
+The 89 flops of ``reg_clk`` sit in chain 16 between two lockup latches (DLLx1),
+``scan_lockup_16_1`` and ``scan_lockup_16_2``, at places 48 and 138 of the flow's list of
+chain 16. Each
+latch is clocked by the flop before it and is open while that clock is low, so both ports of
+chain 16 stay on ``clk``. Note that ``clk`` and ``reg_clk`` must therefore come from the same
+shift clock. The first stages of the four clock-domain synchronizers and the four flops of the
+reset synchronizers are in no chain.
+
+Ports
+-----
+
+Signal pins are on M5 along horizontal edges and on M4 along vertical ones (hand-off run,
+``dipper_siel.lef``). Every budget is the external delay on each side of the port against the
+clock named, counted from the reference register above, with a minimum of 0 ps. Inputs are
+driven by ``BUFx4_ASAP7_75t_L`` and outputs carry 5 fF.
+
+=====================================  =============  ==============  ======  ==========  ==========  =========
+Ports                                  Edge           Stretch (um)    Layer   Clock       ``func``    ``shift``
+=====================================  =============  ==============  ======  ==========  ==========  =========
+``rec0_*`` (67)                        notch north    x 314.8-333.8   M5      clk         250 ps      3,000 ps
+``rec1_*`` (67)                        notch north    x 336.8-403.4   M5      clk         250 ps      3,000 ps
+``rec2_*`` (67)                        notch north    x 534.4-613.6   M5      clk         250 ps      3,000 ps
+``rec3_*`` (67)                        notch west     y 1.0-16.9      M4      clk         250 ps      3,000 ps
+``edge_*`` (291)                       west           y 83.8-122.8    M4      clk         360 ps      3,000 ps
+``reg_*`` (83)                         north          x 2.2-10.2      M5      reg_clk     5,000 ps    3,000 ps
+``reg_clk``, ``reg_rst_n``             north          x 2.1-7.1       M5      clock,      n/a         n/a
+                                                                              reset
+``clk``                                north          x 210.3         M5      clock       n/a         n/a
+``rst_n``                              west           y 20            M4      reset       n/a         n/a
+``scan_en``                            west           y 20            M4      clk         214.2 ps    3,000 ps
+``scan_in``, ``scan_out``              see Scan                               clk         214.2 ps    3,000 ps
+=====================================  =============  ==============  ======  ==========  ==========  =========
+
+The record and edge budgets are short because the memory controller abuts the block. Scan
+ports take 30% of the period in both modes. The register port's crossings between ``reg_clk``
+and ``clk`` are bounded to 714 ps inside the block, and their hold checks are dropped.
+
+The partition has all 164 signal pins on its south edge on M5 (``edge_*`` and ``cfg_*`` from
+77 to 92 um, ``clk``, ``rst_n`` and ``scan_*`` from 92 to 105 um, ``rec_*`` from 125 to
+132 um, hand-off run, ``dipper_channel.lef``) and its supply pins on its M6 straps.
+
+Power
+-----
+
+The top routes signals on M1 to M7, and M8 and M9 carry power only. The partition routes on M1
+to M6 and is fed through its M6 straps, which the top's M7 straps reach over its whole area.
+
+=========  ================================================  ===========  =================
+Layer      Use                                               Width (um)   Pitch a rail (um)
+=========  ================================================  ===========  =================
+M1, M2     rails                                             0.018        row
+M5         straps (2.16 um pitch inside the partition)       0.12         5.4
+M6         straps, the partition's supply pins               0.288        5.4
+M7         straps over the whole top, down to the            0.544        5.4
+           partitions' M6 pins
+M8         straps, power only                                1.92         8
+M9         straps, power only, the top's supply pins         1.6          40
+=========  ================================================  ===========  =================
+
+The block assumes VDD and VSS bumps on a 40 um pitch for each rail, each on a crossing of its
+rail's M9 and M8 straps, with the VSS bumps offset from the VDD bumps by 20 um in x and in y.
+The IR analysis takes a 16 um pad on each bump and feeds the M9 strap at 4 um steps along the
+pad (``scripts/bump_sources.py`` writes these feed points into ``signoff/dipper_siel.toml``).
+A coarser bump pitch, a smaller pad or bumps away from the strap crossings must be checked again
+with the top's IR analysis.
+
+The static drop limit of 3% a rail is shared as 0.5% inside each partition and 2.5% at the top,
+because the top carries every partition's current from the bumps. The whole runs on f2e2b07
+read 0.29% on VDD and 0.31% on VSS in the partition, and 2.03% on VDD and 1.92% on VSS at the
+top. The IR analysis uses 5 mW for each 256x64 SRAM, 7 mW for each 64x256 SRAM and 4 mW for
+each 128x64 register file at full rate. Sign-off reads a copy of each memory's Liberty without
+the kit's placeholder power tables, so these figures stand alone.
+
+Memories
+--------
+
+==========================  =====================  ==============================================
+Memory                      Count                  Place
+==========================  =====================  ==============================================
+``fakeram_256x64``          8 in each partition    record store banks
+``fakeram7_64x256``         3 in each partition    coefficient memories, one a lane
+``fakeregfile_128x64``      8 at the top           result queue, two columns in the west arm
+==========================  =====================  ==============================================
+
+The kit gives the memories a typical Liberty only. Every timing analysis, the views included,
+therefore derates their cell delays by 10% (0.90 early, 1.10 late) in place of the 5% that the
+rest of the design takes, and figures that rest on them are estimates. The kit has no layout
+for these shapes either, so both GDS files hold them as empty cells. You must merge the
+memories' own layout into the chip's GDS.
+
+The memory release withdraws the single-port 256x128 SRAM. ``scripts/macro_list.tcl`` builds
+the project's list of memories from the platform and checks netlists against it:
+
+::
+
+    tclsh scripts/macro_list.tcl build build/macros       # make macros
+    tclsh scripts/macro_list.tcl check build/macros/macros.tsv NETLIST...   # make check-macros
+
+``build`` leaves out ``fakeram_256x128``, writes ``macros.tsv`` and a copy of each memory's
+Liberty without power tables, and stops when ``FLOW_HOME`` is unset, when no memory LEF is
+found, when a shape has no Liberty, when a LEF does not define the memory it is filed under, or
+when power groups remain in a copy. ``check`` refuses a netlist that instances the withdrawn
+shape or any memory not on the list, a netlist that it can't read, and a list without
+memories. ``make test-macro-list`` shows it refusing ``tests/cases/withdrawn_macro.v``.
+
+Known limits
+------------
+
+* The top is not signed off. Its last whole run, on the layout of f2e2b07, failed electrical on
+  ``reg_rst_n``, which 50b0bd5 fixes, and stopped before its clock and constraint audit. The
+  hand-off comes from the layout of 50b0bd5, which has had no whole run yet.
+* The DRC decks sample windows: 80 of 400 in the partition and 542 of 2,709 at the top.
+* Simulation uses the kit's RVT cell models for L and SL cells alike, because the kit ships only
+  RVT models.
+* The equivalence tool's own proof of the routed top ends without an answer. The top is proved
+  by sign-off's rtl and equiv checks instead.
+* The memories' timing rests on typical-only Liberty, and their GDS is empty (above).
+
+Release
+-------
+
+``make signoff`` rebuilds both levels from the checkout to GDS, runs both whole sign-off runs
+with ``--record`` (``build/signoff/channel-record`` and ``build/signoff/top-record``), and then
+the project's own checks: scan shift and reset simulation, flat timing in both modes, the flow
+and floorplan checks, the port registers' skew, both latency bounds, the equivalence tool's
+proof of each level, and the hand-off with its read-back check. It prints a line for each step
+as it ends and a summary, keeps going after a failed step, and exits non-zero when any step
+failed, timed out (6 h a step) or could not run. A step whose inputs come from a failed step is
+not run and counts as failed. Each step's log is in ``build/release/``. It takes hours and is
+not part of CI. ``make test-release`` shows the runner counting a failing, a missing and a
+skipped step.
+
+Note that ``make signoff`` fails until ``make port-skew`` exists and the equivalence tool's
+proof of the top ends with an answer. In the release trial, the build steps, flat timing, the
+flow and floorplan checks, the unit tests, the hand-off and its read-back passed (11 steps),
+``port-skew`` failed because the target does not exist yet, and the five steps left out (both
+sign-off runs, the netlist simulations and both proofs) were counted as failed. No whole
+``make signoff`` has been run.
