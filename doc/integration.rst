@@ -55,7 +55,7 @@ File                         Contents and how it is made
 ``NAME.spef``                extracted wires of the final layout. ASAP7 has one extraction rule
                              set, so this one file serves all three corners.
 ``NAME_func.sdc``,           constraints of each mode as the timer holds them behind the clock
-``NAME_shift.sdc``           tree (``flow/handoff_sdc.tcl``)
+``NAME_shift.sdc``           tree (``flow/handoff_sdc.tcl``, then ``scripts/clean_sdc.tcl``)
 ``manifest.tsv``             size and sha256 of every other file, with the commit, whether the
                              work tree was clean, the run, and the checksums of the databases
                              that the files come from
@@ -73,7 +73,9 @@ this repository. They source no helper, name no file, and give every port delay 
 clock pin of the register nearest the mean clock arrival (``-reference_pin``), which the
 project's constraints compute at run time. Every clock is propagated. Times are in ps and
 capacitances in fF, and the driving cell names no library, so the file reads at any corner.
-The script refuses to write a file that fails any of these points.
+``scripts/clean_sdc.tcl`` refuses to write a file that fails any of these points. ``make
+test-handoff-checks`` shows it refusing ``tests/cases/handoff_bad/written.sdc``, and the
+netlist copy refusing a netlist that still holds a tap.
 
 Read-back check
 ~~~~~~~~~~~~~~~

@@ -11,7 +11,7 @@ CORNER_ROLES := slow typical fast
 # files of a level's folder
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef $(foreach role,$(CORNER_ROLES),_$(role).lib) _func.sdc _shift.sdc)
 
-.PHONY: handoff top-views check-views test-check-views
+.PHONY: handoff top-views check-views test-check-views test-handoff-checks
 
 handoff: $(HANDOFF_CHANNEL)/manifest.tsv $(HANDOFF_TOP)/manifest.tsv
 
@@ -55,32 +55,36 @@ $(foreach role,$(CORNER_ROLES),$(eval $(call handoff_copy,$(HANDOFF_TOP)/dipper_
 
 # Copy each final netlist, which the flow writes without taps, fill and decaps, and refuse one
 # that still holds any.
+# $(call physical_cells,NETLIST)
+physical_cells = awk '/^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* / { print FILENAME ": physical cell " $$1; found = 1 } END { exit found }' $(1)
 define handoff_netlist
 $(1): $(2)
 	mkdir -p $$(@D)
-	awk '/^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* / { print FILENAME ": physical cell " $$$$1; found = 1 } END { exit found }' $$<
+	$$(call physical_cells,$$<)
 	cp $$< $$@
 endef
 $(eval $(call handoff_netlist,$(HANDOFF_CHANNEL)/dipper_channel.v,$(CHANNEL)/final.v))
 $(eval $(call handoff_netlist,$(HANDOFF_TOP)/dipper_siel.v,$(TOP)/final.v))
 
-# constraints of each mode, written behind the clock tree
+# constraints of each mode, written behind the clock tree, then cleaned and checked
+# $(call handoff_sdc,DESIGN,MODE)
+handoff_sdc = SIGNOFF_MODE=$(2) HANDOFF_SDC=$(HANDOFF_LOGS)/$(1)_$(2)_written.sdc \
+                  $(call layout_stage,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/$(1)_$(2)_sdc.log) && \
+              tclsh scripts/clean_sdc.tcl $(HANDOFF_LOGS)/$(1)_$(2)_written.sdc $@ $(1) $(2)
 $(HANDOFF)/%_func.sdc $(HANDOFF)/%_shift.sdc: private PNR_THREADS = $(HANDOFF_THREADS)
 $(HANDOFF_CHANNEL)/dipper_channel_%.sdc: $(CHANNEL)/final.odb $(CHANNEL)/final.spef flow/handoff_sdc.tcl \
-                                         flow/corners.tcl constraints/dipper_channel.sdc
+                                         scripts/clean_sdc.tcl flow/corners.tcl constraints/dipper_channel.sdc
 	mkdir -p $(@D) $(HANDOFF_LOGS)
-	$(CHANNEL_ENV) SIGNOFF_MODE=$* HANDOFF_SDC=$@ \
-	    $(call layout_stage,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/dipper_channel_$*_sdc.log)
+	$(CHANNEL_ENV) $(call handoff_sdc,dipper_channel,$*)
 
-$(HANDOFF_TOP)/dipper_siel_%.sdc: $(TOP)/final.odb $(TOP)/final.spef flow/handoff_sdc.tcl flow/corners.tcl \
-                                  constraints/dipper_siel.sdc $(CHANNEL_VIEWS)
+$(HANDOFF_TOP)/dipper_siel_%.sdc: $(TOP)/final.odb $(TOP)/final.spef flow/handoff_sdc.tcl scripts/clean_sdc.tcl \
+                                  flow/corners.tcl constraints/dipper_siel.sdc $(CHANNEL_VIEWS)
 	mkdir -p $(@D) $(HANDOFF_LOGS)
-	$(TOP_ENV) SIGNOFF_MODE=$* HANDOFF_SDC=$@ \
-	    $(call layout_stage,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/dipper_siel_$*_sdc.log)
+	$(TOP_ENV) $(call handoff_sdc,dipper_siel,$*)
 
 # manifests, with the origin of every file
 HANDOFF_SPEF_NOTE := for the slow, typical and fast corners alike, since ASAP7 has one extraction rule set
-HANDOFF_SDC_NOTE := flow/handoff_sdc.tcl, write_sdc behind the clock tree
+HANDOFF_SDC_NOTE := write_sdc behind the clock tree (flow/handoff_sdc.tcl), cleaned by scripts/clean_sdc.tcl
 CHANNEL_ORIGINS := \
     --origin "dipper_channel.gds=copy of $(CHANNEL)/final.gds" \
     --origin "dipper_channel.lef=copy of $(VIEWS)/dipper_channel.lef (flow/block_views.tcl)" \
@@ -134,3 +138,17 @@ test-check-views: $(HANDOFF_CHANNEL)/manifest.tsv $(HANDOFF_TOP)/manifest.tsv
 	! $(call check_views,FF,$(VIEWS_BAD)/checksum.log,$(VIEWS_BAD)/checksum)
 	grep -qE "dipper_siel.v has [0-9]+ bytes, the manifest 1$$" $(VIEWS_BAD)/checksum.log
 	@echo "view check refused tests/cases/views_bad as it should"
+
+# A written SDC that sources a helper, names files and has a port delay without its register
+# and a clock that is not propagated, and a netlist with a tap, which the hand-off must refuse.
+test-handoff-checks:
+	mkdir -p $(HANDOFF_LOGS)
+	rm -f $(HANDOFF_LOGS)/bad.sdc
+	! tclsh scripts/clean_sdc.tcl tests/cases/handoff_bad/written.sdc $(HANDOFF_LOGS)/bad.sdc dipper_siel func \
+	    2>&1 | tee $(HANDOFF_LOGS)/clean_sdc_test.log
+	grep -q "clean_sdc: 5 faults" $(HANDOFF_LOGS)/clean_sdc_test.log
+	grep -q "FAIL clock reg_clk is not propagated" $(HANDOFF_LOGS)/clean_sdc_test.log
+	test ! -e $(HANDOFF_LOGS)/bad.sdc
+	! $(call physical_cells,tests/cases/handoff_bad/tapcell.v) 2>&1 | tee $(HANDOFF_LOGS)/netlist_test.log
+	grep -q "physical cell TAPCELL_ASAP7_75t_L" $(HANDOFF_LOGS)/netlist_test.log
+	@echo "hand-off checks refused tests/cases/handoff_bad as they should"
