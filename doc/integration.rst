@@ -12,11 +12,11 @@ Every figure below names the run that made it. Three runs are used throughout.
 =======================  ==========================================================================
 Run                      What was run
 =======================  ==========================================================================
-hand-off run             ``make handoff`` and ``make check-views`` on commit 555c3df (clean tree),
+hand-off run             ``make handoff`` and ``make check-views`` on commit 548caa1 (clean tree),
                          from the final databases of the top's layout of 50b0bd5 and the
-                         partition's layout of f2e2b07
+                         partition's layout of f2e2b07, after ``make flat-timing`` on them
 release trial            ``make signoff`` with ``RELEASE_ONLY`` naming its cheap steps, on commit
-                         b6597f8 with the same databases and hand-off, after ``make flat-timing``
+                         b6597f8 with the same databases
 whole runs on f2e2b07    the last whole sign-off runs of both levels (``runs/closure.rst``)
 =======================  ==========================================================================
 
@@ -34,7 +34,9 @@ Hand-off views
 
 ``make handoff`` writes one folder for each level, ``build/handoff/dipper_siel`` and
 ``build/handoff/dipper_channel``, from the final databases alone. The target has no hand step,
-so you run it again after any change to the layout.
+so you run it again after any change to the layout. With ``make -j2 handoff`` the layout
+sessions run two at a time at two threads each (``HANDOFF_THREADS``), and the whole target took
+under a minute on the final databases.
 
 ===========================  ==================================================================
 File                         Contents and how it is made
@@ -100,8 +102,7 @@ FF        setup   +153.5      +153.5       0.0         +148.6                 +4
 FF        hold    +7.8        +7.8         0.0         +7.8                   0.0
 ========  ======  ==========  ===========  ==========  =====================  ==========
 
-The comparison with the flow is from the hand-off run, and the release trial gave the same
-figures. The flat figures come from the release trial. Against the
+These figures are from the hand-off run, and the release trial gave the same. Against the
 flow the views agree within 0.9 ps. Against flat timing the top's own endpoints agree within
 4.9 ps, so the 5 ps bound is nearly used up there. Note that the views read the hold of the
 top's own registers at SS 4.6 ps better than flat timing does.
