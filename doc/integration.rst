@@ -35,8 +35,7 @@ Hand-off views
 ``make handoff`` writes one folder for each level, ``build/handoff/dipper_siel`` and
 ``build/handoff/dipper_channel``, from the final databases alone. The target has no hand step,
 so you run it again after any change to the layout. With ``make -j2 handoff`` the layout
-sessions run two at a time at two threads each (``HANDOFF_THREADS``), and the whole target took
-under a minute on the final databases.
+sessions run two at a time at two threads each (``HANDOFF_THREADS``).
 
 ===========================  ==================================================================
 File                         Contents and how it is made
