@@ -74,8 +74,8 @@ this repository. They source no helper, name no file, and give every port delay 
 clock pin of the register nearest the mean clock arrival (``-reference_pin``), which the
 project's constraints compute at run time. Every clock is propagated. Times are in ps and
 capacitances in fF, and the driving cell names no library, so the file reads at any corner.
-``scripts/clean_sdc.tcl`` refuses to write a file that fails any of these points. ``make
-test-handoff-checks`` shows it refusing ``tests/cases/handoff_bad/written.sdc``, and the
+``scripts/clean_sdc.tcl`` refuses to write a file that fails any of these points.
+``make test-handoff-checks`` shows it refusing ``tests/cases/handoff_bad/written.sdc``, and the
 netlist copy refusing a netlist that still holds a tap.
 
 Read-back check
