@@ -443,3 +443,5 @@ ci:
 include tests/netlist/netlist.mk
 include flow/flat.mk
 include tools/equivalence.mk
+include flow/handoff.mk
+include flow/release.mk
