@@ -302,6 +302,41 @@ between two lockup latches (``scan_lockup_16_1`` and ``_2``, DLLx1). Each latch 
 by the flop before it and open while that clock is low. Both ports of chain 16 therefore
 stay on ``clk``.
 
+Top clock tree
+--------------
+
+The tree builder builds the top's tree from ``clk`` with BUFx8 to BUFx16f buffers and counts
+each partition's clock pin as a sink with the insertion delay of its view. The flow then
+shapes the tree around the port registers, because every port budget counts from the mean
+clock arrival of the top's own registers, and sign-off holds the registers on port paths
+within 35.7 ps (5% of the period) of that mean at each corner.
+
+=================================  ==========================================================
+Part of the tree                   How it is built
+=================================  ==========================================================
+Register files                     Each file's ``rclk`` and ``wclk`` hang on a copy of the
+                                   leaf buffer that they would join, because their 25 fF pins
+                                   took a shared leaf to 122 ps of slew.
+Output stream's two clock gates    Each gate's clock input moves up the tree to the net whose
+                                   arrival brings the gate's registers nearest the mean, fed
+                                   by a copy of that net's driver placed at the gate.
+Late leaves                        A leaf whose port registers lie more than 20 ps behind the
+                                   mean after the tree moves up the tree in the same way.
+Single port registers              A port register more than 10 ps from the mean moves to a
+                                   leaf within 30 um that lies nearer it, after the tree and
+                                   again on the routed wires (25 ps there).
+Port registers left late by        Registers more than 20 ps behind the mean on the extracted
+routing                            wires get a leaf of their own in the electrical ECO: a
+                                   copy of a buffer higher up their branch, placed among them
+                                   and fed from that buffer's input net.
+=================================  ==========================================================
+
+The last rule exists because routing left the output stream's four control registers
+(``out_valid``, ``out_control``, ``in_ready``, ``skid_valid``) 35.5 ps behind the mean at the
+slow corner, on a leaf that no nearer leaf could replace. ``make port-skew`` reports the
+spread by interface at SS, TT and FF and fails above 25 ps. The run record
+``runs/final_closure.rst`` gives the figures.
+
 Trial placement of the top
 --------------------------
 
