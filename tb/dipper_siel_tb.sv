@@ -19,6 +19,12 @@ module dipper_siel_tb;
   localparam int SPARSE_GAP = 40;
   localparam int QUEUE_QUIET = 200;
   localparam int STALL_START = 150;
+  localparam int RELEASE_BEATS = 64;
+  localparam int MARK_BEAT = 40;
+  localparam int MARK_GAP = 24;
+  localparam int MARK_WAIT = 25;
+  localparam int MARK_LAG = 8;
+  localparam int LOCKSTEP_BEATS = 96;
   localparam real REG_PERIOD_NS = 10.0;
   localparam logic [31:0] SET_END = 32'h8000_0000;
 
@@ -194,6 +200,8 @@ module dipper_siel_tb;
   int hold_record [CHANNELS];
   int hold_beat [CHANNELS];
   int valid_pct;
+  bit valid_shared;
+  bit shared_offer;
   bit [CHANNELS-1:0] source_paused;
 
   // gate model and record sets
@@ -273,6 +281,9 @@ module dipper_siel_tb;
   endfunction
 
   always @(posedge clk) begin
+    if (valid_shared) begin
+      shared_offer = flow_rng.chance(valid_pct);
+    end
     for (int c = 0; c < CHANNELS; c++) begin
       // take the accepted beat
       if (rec_tvalid[c] && rec_tready[c]) begin
@@ -292,7 +303,7 @@ module dipper_siel_tb;
       end else if (!(rec_tvalid[c] && !rec_tready[c])) begin
         if (plan_next[c] < plan[c].size() &&
             !(plan_next[c] == hold_record[c] && beat_next[c] == hold_beat[c]) &&
-            (valid_pct >= 100 || flow_rng.chance(valid_pct))) begin
+            (valid_pct >= 100 || (valid_shared ? shared_offer : flow_rng.chance(valid_pct)))) begin
           rec_tvalid[c] <= 1;
           rec_tdata[c] <= plan[c][plan_next[c]].beat(beat_next[c]);
           rec_tlast[c] <= (beat_next[c] == plan[c][plan_next[c]].beats - 1);
@@ -450,6 +461,11 @@ module dipper_siel_tb;
 
   int ready_pct;
   bit ready_stall;
+  bit release_watch;
+  int release_sizes [$];
+  bit record_watch;
+  logic [63:0] watched_record [$];
+  longint watched_cycle [$];
   bit prev_valid;
   bit prev_ready;
   logic [255:0] prev_data;
@@ -514,6 +530,13 @@ module dipper_siel_tb;
       end
       if (edge_tvalid && edge_tready) begin
         edge_beat(edge_tdata, edge_tkeep, edge_tlast);
+        if (release_watch) begin
+          release_sizes.push_back(edge_tlast ? 0 : $countones(edge_tkeep) / 8);
+        end
+        for (int i = 0; i < 4 && record_watch && edge_tkeep[8 * i]; i++) begin
+          watched_record.push_back(edge_tdata[64*i +: 64]);
+          watched_cycle.push_back(cycle);
+        end
       end
     end
     compare_observed();
@@ -1073,6 +1096,64 @@ module dipper_siel_tb;
     check_quiet_registers();
   endtask
 
+  // Channel 0 holds back its last beat while channel 1 stacks up records behind channel 0's
+  // bound, and channels 2 and 3 wait near the ends of records with no crossing. Once channel
+  // 0's record ends, the first eight records that channel 1 shows come before the bounds of
+  // channels 2 and 3, so the merge must release them four a cycle, two full beats.
+  task automatic release_phase();
+    dipper_crossing crossings [$];
+    int record;
+    int quiet_from;
+    int quiet_to;
+    int position;
+    record = plan[0].size();
+    hold_record[0] = record;
+    hold_beat[0] = RELEASE_BEATS - 1;
+    for (int c = 2; c < CHANNELS; c++) begin
+      hold_record[c] = record;
+      hold_beat[c] = 4 * RELEASE_BEATS - 1;
+    end
+
+    // no crossing of channel 1 that channel 0's last beat alone would clear
+    quiet_from = 8 * (RELEASE_BEATS - 2) - 16;
+    quiet_to = 8 * RELEASE_BEATS - 16;
+    position = 3;
+    while (position < 8 * 2 * RELEASE_BEATS - 2) begin
+      if (position < quiet_from - 1 || position > quiet_to) begin
+        crossings.push_back(crossing_at(64 * position + rng.range(8, 56), rng.range(24, 60)));
+      end
+      position += 11;
+    end
+    add(0, flat_record(RELEASE_BEATS, 40));
+    add(1, make_record(2 * RELEASE_BEATS, -6, 1, crossings, 60, 0, rng));
+    add(2, flat_record(4 * RELEASE_BEATS, 40));
+    add(3, flat_record(4 * RELEASE_BEATS, 40));
+
+    hold_before(0, record, RELEASE_BEATS - 1);
+    hold_before(2, record, 4 * RELEASE_BEATS - 1);
+    hold_before(3, record, 4 * RELEASE_BEATS - 1);
+    while (plan_next[1] == record) begin
+      @(posedge clk);
+    end
+    wait_cycles(200);
+    $display("bench: channel 0 ends its record with %0d entries of the set to come at cycle %0d",
+             int'(expected.size()), cycle);
+    release_sizes.delete();
+    release_watch = 1;
+    release_hold(0);
+    while (release_sizes.size() < 2) begin
+      @(posedge clk);
+    end
+    release_watch = 0;
+    if (release_sizes[0] != 4 || release_sizes[1] != 4) begin
+      fail($sformatf("channel 1's records left %0d and %0d a beat once channel 0 ended",
+                     release_sizes[0], release_sizes[1]));
+    end
+    release_hold(2);
+    release_hold(3);
+    wait_drained();
+  endtask
+
   task automatic test_order();
     level_t setting;
     int pct;
@@ -1101,7 +1182,77 @@ module dipper_siel_tb;
     if (pct < 100) begin
       fail($sformatf("throughput %0d%% with four records of each channel in turn", pct));
     end
+
+    // channel 1's records stacked up behind channel 0's record end
+    release_phase();
     check_quiet_registers();
+  endtask
+
+  // Channel 2 has two candidates, the second one held back by its stream until the first one is
+  // in a lane. Once channel 2 sends the first edge, its oldest candidate is the second one, so
+  // its next mark must let channel 1's records between the two follow at once, long before the
+  // second edge is refined. Channels 0 and 3 wait near the ends of records with no crossing.
+  task automatic marks_phase();
+    dipper_crossing crossings [$];
+    int record;
+    int first;
+    int second;
+    int position;
+    longint first_out;
+    record = plan[0].size();
+    hold_record[0] = record;
+    hold_beat[0] = RELEASE_BEATS - 1;
+    hold_record[3] = record;
+    hold_beat[3] = RELEASE_BEATS - 1;
+    hold_record[2] = record;
+    hold_beat[2] = 0;
+
+    // The second candidate's pair ends in beat MARK_BEAT and its window in the beat after it.
+    second = 8 * MARK_BEAT + 4;
+    first = second - MARK_GAP;
+    crossings.push_back(crossing_at(64 * first + 32, 40));
+    crossings.push_back(crossing_at(64 * second + 32, 40));
+    add(2, make_record(RELEASE_BEATS, 4, 1, crossings, 60, 0, rng));
+    crossings.delete();
+    for (position = 5; position < 8 * RELEASE_BEATS - 2; position += 7) begin
+      crossings.push_back(crossing_at(64 * position + rng.range(8, 56), rng.range(24, 60)));
+    end
+    add(1, make_record(RELEASE_BEATS, 4, 1, crossings, 60, 0, rng));
+    add(0, flat_record(RELEASE_BEATS, 40));
+    add(3, flat_record(RELEASE_BEATS, 40));
+    hold_before(0, record, RELEASE_BEATS - 1);
+    hold_before(3, record, RELEASE_BEATS - 1);
+
+    // run channel 2 up to the second candidate's window, then let the window in
+    watched_record.delete();
+    watched_cycle.delete();
+    record_watch = 1;
+    hold_before(2, record, MARK_BEAT + 1);
+    wait_cycles(MARK_WAIT);
+    release_hold(2);
+    release_hold(0);
+    release_hold(3);
+    wait_drained();
+    record_watch = 0;
+
+    // channel 1's first record after channel 2's first edge
+    first_out = -1;
+    foreach (watched_record[i]) begin
+      if (first_out < 0 && watched_record[i][59:58] == 2'd2) begin
+        first_out = watched_cycle[i];
+      end else if (first_out >= 0 && watched_record[i][59:58] == 2'd1) begin
+        $display("bench: channel 1 followed channel 2's first edge after %0d cycles",
+                 watched_cycle[i] - first_out);
+        if (watched_cycle[i] - first_out > MARK_LAG) begin
+          fail($sformatf("channel 1 waited %0d cycles after channel 2's first edge",
+                         watched_cycle[i] - first_out));
+        end
+        break;
+      end
+    end
+    if (first_out < 0) begin
+      fail("bench: channel 2's first edge never came out");
+    end
   endtask
 
   // The merge can release the dense channels' records only on the sparse channel's progress
@@ -1142,6 +1293,7 @@ module dipper_siel_tb;
     if (pct < 100) begin
       fail($sformatf("throughput %0d%% with one sparse channel", pct));
     end
+    marks_phase();
     check_quiet_registers();
   endtask
 
@@ -1426,7 +1578,46 @@ module dipper_siel_tb;
       end
     end
     wait_drained();
+
+    // The shortest reset, right after the core has taken the slowest access, a broadcast
+    // coefficient write while bursts keep every lane busy, then a read in the next cycle.
+    stage_word(loaded_word[63]);
+    for (int c = 0; c < CHANNELS; c++) begin
+      add(c, burst_record(24, -2, 1, 16, rng));
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      while (plan_next[c] < plan[c].size() - 1 || beat_next[c] < 8) begin
+        @(posedge clk);
+      end
+    end
+    reg_raise(1, broadcast_address(CH_COEF_WRITE), {21'd0, 3'b111, 2'd0, 6'd63});
+    short_reset_read(channel_address(2, CH_LEVEL), data);
+    if (data !== level_reg[2]) begin
+      fail($sformatf("LEVEL after a short reset behind a coefficient write reads %h", data));
+    end
+    wait_drained();
     check_quiet_registers();
+  endtask
+
+  // A reset pulse that falls half a cycle after the port forwards the request and spans only
+  // the next rising edge, then a read raised at once.
+  task automatic short_reset_read(logic [15:0] address, output logic [31:0] data);
+    @(posedge reg_clk);
+    @(negedge reg_clk);
+    $display("bench: shortest register-port reset at cycle %0d", cycle);
+    reg_reset_window = 1;
+    reg_rst_n = 0;
+    reg_req <= 0;
+    @(posedge reg_clk);
+    #0.5;
+    reg_rst_n = 1;
+    @(negedge reg_clk);
+    reg_we <= 0;
+    reg_addr <= address;
+    reg_req <= 1;
+    reg_reset_window = 0;
+    reg_wait_ack(data);
+    reg_drop();
   endtask
 
   // two short register-port resets, the second a number of reg_clk cycles after the first one
@@ -1472,6 +1663,57 @@ module dipper_siel_tb;
     reg_drop();
   endtask
 
+  // Channels 0 and 3 have one register slice each, so with the same record, the same gaps on
+  // rec_tvalid and the same bursts stalling their partitions, rec0_tready and rec3_tready must
+  // agree in every cycle. Channels 1 and 2 wait near the ends of records with no crossing, and
+  // the phase runs first after the core reset, so both partitions start from the same state.
+  task automatic lockstep_phase(int level);
+    dipper_crossing crossings [$];
+    dipper_record record;
+    longint held_cycles;
+    bit differed;
+    for (int c = 1; c <= 2; c++) begin
+      hold_record[c] = 0;
+      hold_beat[c] = 4 * LOCKSTEP_BEATS - 1;
+      add(c, flat_record(4 * LOCKSTEP_BEATS, level + 40));
+    end
+    for (int beat = 4; beat + 8 < LOCKSTEP_BEATS; beat += 20) begin
+      for (int j = 8 * beat; j < 8 * (beat + 6); j++) begin
+        crossings.push_back(crossing_at(64 * j + rng.range(16, 48), rng.range(20, 90)));
+      end
+    end
+    record = make_record(LOCKSTEP_BEATS, level, 1, crossings, 50, 0, rng);
+    add(0, record);
+    add(3, record);
+    valid_pct = 70;
+    valid_shared = 1;
+    start(4'hF, no_discards);
+
+    held_cycles = 0;
+    differed = 0;
+    while (plan_next[0] == 0 || plan_next[3] == 0) begin
+      @(posedge clk);
+      if (rec_tvalid[0] && !rec_tready[0]) begin
+        held_cycles++;
+      end
+      if (!differed && (rec_tready[0] !== rec_tready[3] || rec_tvalid[0] !== rec_tvalid[3])) begin
+        differed = 1;
+        fail($sformatf("rec3_tready %b differs from rec0_tready %b with the same stream",
+                       rec_tready[3], rec_tready[0]));
+      end
+    end
+    $display("bench: channels 0 and 3 %s, their partitions held a beat %0d times",
+             differed ? "out of step" : "in step", held_cycles);
+    if (held_cycles == 0) begin
+      fail("bench: the partitions never held their record streams");
+    end
+    valid_shared = 0;
+    valid_pct = 100;
+    release_hold(1);
+    release_hold(2);
+    wait_drained();
+  endtask
+
   task automatic test_boundaries();
     level_t setting;
     dipper_crossing crossings [$];
@@ -1483,6 +1725,7 @@ module dipper_siel_tb;
     write_deskew(2, 28'hFFF_FFFF);
     write_deskew(1, 28'd1);
     delays_from(0);
+    lockstep_phase(8);
 
     // edges in the first and last samples, records of different lengths
     for (int n = 0; n < 6; n++) begin
@@ -1509,7 +1752,6 @@ module dipper_siel_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       add(c, flat_record(1, 50));
     end
-    start(4'hF, no_discards);
     wait_drained();
 
     // the same with gaps on both streams
@@ -1707,12 +1949,15 @@ module dipper_siel_tb;
     scan_en = 0;
     scan_in = '0;
     valid_pct = 100;
+    valid_shared = 0;
     ready_pct = 100;
     ready_stall = 0;
     source_paused = '0;
     core_reset_active = 0;
     reset_fall_cycle = 0;
     reg_reset_window = 0;
+    release_watch = 0;
+    record_watch = 0;
     reg_reset_edges = 0;
     reg_free_time = -1.0;
     prev_ack = 0;
