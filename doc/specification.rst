@@ -272,6 +272,18 @@ opens. A channel not in use keeps its gate closed, and the merge ignores it. Bec
 channel resumes at the same record, a core reset in mid-record cannot pair records of
 different acquisitions.
 
+Register slices
+~~~~~~~~~~~~~~~
+
+Each record stream passes register slices between its gate and its partition, and each edge
+stream passes as many between its partition and the merge: one on channels 0 and 3, and two on
+channels 1 and 2, whose partitions stand farthest from the top logic. A slice holds up to two
+beats and lowers its ready only while it holds two, so it takes a beat in every cycle in which
+it has room. A slice therefore passes one beat a cycle under any pattern of ready on either
+side, and adds a cycle of latency but never a bubble. Two channels with the same number of
+slices that receive the same beats in the same cycles, with nothing holding back their edge
+streams, raise and lower their ``rec*_tready`` in the same cycles.
+
 Deskew
 ~~~~~~
 
