@@ -111,7 +111,7 @@ yet.
      - After a register-port reset a new request can take the old access's late acknowledge and return stale data.
      - serious
      - The register side runs a flush handshake after its reset and forwards nothing until the core has finished the old access.
-     - top ``reg_reset``
+     - top ``reg_reset``, including the shortest reset behind a broadcast coefficient write with every lane busy
 
 Also checked and found to hold: the corridor between chan0 and chan3 (about 260 signals
 against about 430 tracks on M4 and M6 in 12 um), the longest top path (chan2's edges to the
