@@ -66,7 +66,7 @@ puts "flat: $design in mode $mode at corner $corner, partition copies $copies"
 
 # Give the port budgets the reference that the top has when each partition is a hardened
 # block, as sign-off reads it: the register nearest the mean clock arrival of the top's own
-# registers. The partitions' registers lie about 40 ps deeper in the tree at the fast corner,
+# registers. The partitions' registers lie about 50 ps deeper in the tree at the fast corner,
 # and with them in the mean the budgets would count from a later register than the top's.
 proc own_reference {clock copies} {
     set arrivals [dict create]
