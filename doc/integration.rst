@@ -7,18 +7,23 @@ Dipper-SIEL is delivered as one hardened top, ``dipper_siel``, an L-shaped block
 around it must provide and what the block assumes: the hand-off views, clocks, resets, scan,
 ports, power and memories.
 
-Every figure below names the run that made it. Three runs are used throughout.
+The final layout of both levels is the one built at commit c88b261 (partition GDS sha256
+a3806050..., top DEF 0c3f5170..., top GDS 210e0d6a...). Later commits change only tests,
+scripts and documents, and a rebuild gives the same bytes. Every figure below names the run that
+made it, and these runs are used throughout.
 
-=======================  ==========================================================================
-Run                      What was run
-=======================  ==========================================================================
-hand-off run             ``make handoff`` and ``make check-views`` on commit 548caa1 (clean tree),
-                         from the final databases of the top's layout of 50b0bd5 and the
-                         partition's layout of f2e2b07, after ``make flat-timing`` on them
-release trial            ``make signoff`` with ``RELEASE_ONLY`` naming its cheap steps, on commit
-                         b6597f8 with the same databases
-whole runs on f2e2b07    the last whole sign-off runs of both levels (``runs/closure.rst``)
-=======================  ==========================================================================
+=========================  ========================================================================
+Run                        What was run
+=========================  ========================================================================
+hand-off run               ``make handoff check-views`` on commit 82380e8 (clean tree), from the
+                           final databases
+final-layout checks        ``make port-skew``, ``make flat-timing``, ``make netlist-ci``,
+                           ``make equivalence-top`` and ``make equivalence-channel`` on the final
+                           databases (``runs/final_closure.rst``)
+partition's whole run      the partition's whole sign-off run on 124b0f3, whose GDS has the same
+                           bytes as the final one (``runs/final_closure.rst``)
+top's whole run            the top's whole sign-off run on c88b261 (``runs/final_closure.rst``)
+=========================  ========================================================================
 
 Placement and neighbours
 ------------------------
@@ -95,22 +100,23 @@ a 20 ps higher setup uncertainty and a manifest from another run
 ========  ======  ==========  ===========  ==========  =====================  ==========
 Corner    Check   Views (ps)  Flow (ps)    Difference  Flat, top's own (ps)   Difference
 ========  ======  ==========  ===========  ==========  =====================  ==========
-SS        setup   +13.1       +12.2        +0.9        +12.2                  +0.9
-SS        hold    +20.6       +20.6        0.0         +16.0                  +4.6
-FF        setup   +153.5      +153.5       0.0         +148.6                 +4.9
-FF        hold    +7.8        +7.8         0.0         +7.8                   0.0
+SS        setup   +12.0       +11.7        +0.3        +11.7                  +0.3
+SS        hold    +20.6       +20.6        0.0         +20.6                  0.0
+FF        setup   +154.0      +153.5       +0.5        +153.9                 +0.1
+FF        hold    +7.5        +7.5         0.0         +7.5                   0.0
 ========  ======  ==========  ===========  ==========  =====================  ==========
 
-These figures are from the hand-off run, and the release trial gave the same. Against the
-flow the views agree within 0.9 ps. Against flat timing the top's own endpoints agree within
-4.9 ps, so the 5 ps bound is nearly used up there. Note that the views read the hold of the
-top's own registers at SS 4.6 ps better than flat timing does.
+These figures are from the hand-off run. The views agree with the flow within 0.5 ps, and the
+top's own endpoints agree with flat timing within 0.3 ps. The flat session, like the views'
+constraints, counts the port budgets from a register nearest the mean clock arrival of the
+top's own registers (``flow/flat_timing.tcl``), because the partitions' registers lie deeper in
+the tree and would move the reference later.
 
-The partition's own constraints, read once on its extracted wires, give the finish stage's
-slow setup (+13.4 ps) and both holds (+21.7 and +7.4 ps), but a fast setup of +219.3 ps
-against +188.2 ps in the finish stage's log. The finish stage reads the constraints twice,
-before and after extraction, and the cause of the difference was not looked into. The
-read-back check does not time the partition alone.
+The partition's own constraints, read once on its extracted wires in the hand-off run, give
+the finish stage's slow setup (+13.4 ps) and both holds (+21.7 and +7.4 ps), but a fast setup
+of +219.3 ps against +188.2 ps in the finish stage's log. The finish stage reads the
+constraints twice, before and after extraction, and the cause of the difference was not looked
+into. The read-back check does not time the partition alone.
 
 Clocks
 ------
@@ -125,33 +131,48 @@ reg_clk    10 ns (100 MHz)               300 ps / 8 ps               ``reg_clk``
 ``reg_clk`` is asynchronous to ``clk``. In mode ``shift`` both clocks have a 10 ns period.
 
 The timing models give the insertion delay from each clock port to the block's sinks at an
-input transition of 0 ps, rising edge (hand-off run):
+input transition of 0 ps, rising edge (hand-off run, ``dipper_siel_slow.lib``,
+``dipper_siel_typical.lib`` and ``dipper_siel_fast.lib``):
 
 =========  ==========================  ==========================  ==========================
 Clock      SS min / max (ps)           TT min / max (ps)           FF min / max (ps)
 =========  ==========================  ==========================  ==========================
-clk        454 / 583                   352 / 439                   294 / 356
+clk        454 / 587                   352 / 442                   294 / 359
 reg_clk    146 / 167                   114 / 130                   96 / 109
 =========  ==========================  ==========================  ==========================
 
 A chip clock tree that reads the models' clock tree paths balances against these figures. Your
 own registers that talk to the block's ports must see the clock edge when the block's port
 registers do, because every port budget counts from the clock pin of the register nearest the
-port registers' mean arrival. The read-back check prints that register's arrival after the
-clock port (hand-off run):
+mean clock arrival of the top's own registers. The partitions' registers do not count towards
+that mean. The read-back check prints that register's arrival after the clock port (hand-off
+run):
 
-=========  ============================================  =================  =================
-Clock      Reference register                            SS early / late    FF early / late
-=========  ============================================  =================  =================
-clk        ``g_channel[1].u_link_master.tx_data[4]``     501.3 / 575.7 ps   310.8 / 356.1 ps
-reg_clk    ``u_reg_port.hold_wdata[7]``                  168.6 / 194.4 ps   104.6 / 120.5 ps
-=========  ============================================  =================  =================
+=========  ===================================================================  ================  ================
+Clock      Reference register                                                   SS early / late   FF early / late
+=========  ===================================================================  ================  ================
+clk        ``g_channel[2].u_edge_slice.g_stage[0].u_slice.out_payload[5]``      501.9 / 577.1 ps  311.2 / 356.8 ps
+reg_clk    ``u_reg_port.hold_wdata[7]``                                         168.6 / 194.4 ps  104.6 / 120.5 ps
+=========  ===================================================================  ================  ================
 
 Any lateness of your neighbouring registers' clock beyond that arrival comes out of the port
 budgets below. Inside the block, the clock tree keeps the port registers of ``clk`` within
-sign-off's window of 35.7 ps around their mean arrival. The worst of them lay 35.4 ps from it
-in a timing session of the flow on the routed top of f2e2b07 (``runs/closure.rst``), so the
-margin is small.
+sign-off's window of 35.7 ps around their mean arrival. Port registers that routing leaves late
+get a leaf of their own in the electrical ECO (``doc/floorplan.rst``, Top clock tree).
+``make port-skew`` on the final layout reads each register's arrival midway between early and
+late and gives these offsets from the mean of its clock's port registers:
+
+=========  =======  =========  ==================  ==================  ==================
+Interface  Clock    Registers  SS (ps)             TT (ps)             FF (ps)
+=========  =======  =========  ==================  ==================  ==================
+record     clk      268        -11.4 to +15.9      -7.5 to +12.2       -4.6 to +10.3
+edge       clk      264        -11.7 to +2.4       -10.2 to +0.6       -9.9 to -0.8
+register   reg_clk  86         -3.3 to +3.9        -2.6 to +2.9        -2.2 to +2.3
+=========  =======  =========  ==================  ==================  ==================
+
+The worst register, ``g_channel[0].u_rec_gate.rec_tready`` at SS, lies 15.9 ps from the mean,
+against the 25 ps at which ``make port-skew`` fails. Sign-off's own reading of the worst port
+register in the top's whole run on c88b261 (``runs/final_closure.rst``) is [TOP-RUN].
 
 Resets
 ------
@@ -163,6 +184,11 @@ from the third rising edge of ``reg_clk`` after ``reg_rst_n`` falls, and ``rec*_
 ``edge_tvalid`` are low from the fourth rising edge of ``clk`` after ``rst_n`` falls, until
 the reset has ended. The constraints bound each reset's wire to its synchronizer to 714 ps and
 check no hold on it, so you only need to deliver a clean level.
+
+``make netlist-ci`` starts both routed netlists of the final layout from an unknown state
+with both resets asserted. Every stream and register-port output was known in every sample after
+the allowed delay, and after release ``STATUS`` read 0x1e, with all four channels reporting
+their reset done.
 
 The two resets need no order. A register request made while the core is in reset is held until
 the core has left reset and all four partitions have reported, and a register-port reset
@@ -202,21 +228,18 @@ Chains      Scan registers a chain   Inverting              Ports on    Stretch 
 ==========  =======================  =====================  ==========  ===========================
 
 The longest chain has 4,654 flops, so a full load takes 4,654 shift cycles. The counts come
-from the flow's chain lists (``build/NAME/scan_chains.txt``) and from the floorplan check of
-the release trial, which found 18,615 scan flops in each partition and 8,194 at the top on the
-routed databases. The
-inversion follows from the counts. The last scan shift simulation of both routed netlists
-(``make netlist-ci``) shifted every chain with these lengths and polarities on the netlists of
-f2e2b07. It was not run again on the layout of 50b0bd5, whose netlist adds one buffer on
-``reg_rst_n``.
+from the flow's chain lists of the final layout (``build/NAME/scan_chains.txt``), and the
+inversion follows from them. ``make netlist-ci`` traced every chain through both routed
+netlists of the final layout, found all 18,615 scan flops of the partition and all 8,194 of
+the top in the chains, and shifted every chain with these lengths and polarities in the
+simulator.
 
 The 89 flops of ``reg_clk`` sit in chain 16 between two lockup latches (DLLx1),
 ``scan_lockup_16_1`` and ``scan_lockup_16_2``, at places 48 and 138 of the flow's list of
-chain 16. Each
-latch is clocked by the flop before it and is open while that clock is low, so both ports of
-chain 16 stay on ``clk``. Note that ``clk`` and ``reg_clk`` must therefore come from the same
-shift clock. The first stages of the four clock-domain synchronizers and the four flops of the
-reset synchronizers are in no chain.
+chain 16. Each latch is clocked by the flop before it and is open while that clock is low, so
+both ports of chain 16 stay on ``clk``. Note that ``clk`` and ``reg_clk`` must therefore come
+from the same shift clock. The first stages of the four clock-domain synchronizers and the
+four flops of the reset synchronizers are in no chain.
 
 Ports
 -----
@@ -277,11 +300,12 @@ A coarser bump pitch, a smaller pad or bumps away from the strap crossings must 
 with the top's IR analysis.
 
 The static drop limit of 3% a rail is shared as 0.5% inside each partition and 2.5% at the top,
-because the top carries every partition's current from the bumps. The whole runs on f2e2b07
-read 0.29% on VDD and 0.31% on VSS in the partition, and 2.03% on VDD and 1.92% on VSS at the
-top. The IR analysis uses 5 mW for each 256x64 SRAM, 7 mW for each 64x256 SRAM and 4 mW for
-each 128x64 register file at full rate. Sign-off reads a copy of each memory's Liberty without
-the kit's placeholder power tables, so these figures stand alone.
+because the top carries every partition's current from the bumps. The partition's whole run
+on 124b0f3 reads 0.29% on VDD and 0.31% on VSS. At the top, the top's whole run on c88b261
+(``runs/final_closure.rst``) reads [TOP-RUN]. The IR analysis uses 5 mW for each 256x64
+SRAM, 7 mW for each 64x256 SRAM and 4 mW for each 128x64 register file at full rate.
+Sign-off reads a copy of each memory's Liberty without the kit's placeholder power tables, so
+these figures stand alone.
 
 Memories
 --------
@@ -318,14 +342,22 @@ memories. ``make test-macro-list`` shows it refusing ``tests/cases/withdrawn_mac
 Known limits
 ------------
 
-* The top is not signed off. Its last whole run, on the layout of f2e2b07, failed electrical on
-  ``reg_rst_n``, which 50b0bd5 fixes, and stopped before its clock and constraint audit. The
-  hand-off comes from the layout of 50b0bd5, which has had no whole run yet.
-* The DRC decks sample windows: 80 of 400 in the partition and 542 of 2,709 at the top.
+* The partition's whole run on 124b0f3 gives SIGNOFF PASS with 28 checks passed, +15.4 ps of
+  setup and +6.9 ps of hold slack. The top's whole run on c88b261 (``runs/final_closure.rst``)
+  gives [TOP-RUN].
+* The DRC decks check a sample of windows, 80 of the partition's 400 in its whole run on
+  124b0f3, and [TOP-RUN] at the top in the top's whole run on c88b261
+  (``runs/final_closure.rst``).
+* The router reports 536 markers on the routed top, a 2 nm short and an end-of-line spacing at
+  each of the 268 record pins on the notch's two edges. Each is against the die's outside,
+  which the router reads as an obstruction. They stand in ``signoff/pending`` under a
+  ``tool:`` reason, with the evidence from sign-off's DRC windows on those pins
+  (``runs/final_closure.rst``, Router markers at the notch).
 * Simulation uses the kit's RVT cell models for L and SL cells alike, because the kit ships only
   RVT models.
-* The equivalence tool's own proof of the routed top ends without an answer. The top is proved
-  by sign-off's rtl and equiv checks instead.
+* The equivalence tool proves the routed top equal to its RTL in 17 s
+  (``make equivalence-top``) and the partition in 457 s (``make equivalence-channel``), both
+  with ``scan_en`` held at 0. The scan paths rest on the scan shift simulation.
 * The memories' timing rests on typical-only Liberty, and their GDS is empty (above).
 
 Release
@@ -342,9 +374,7 @@ not run and counts as failed. Each step's log is in ``build/release/``. It takes
 not part of CI. ``make test-release`` shows the runner counting a failing, a missing and a
 skipped step.
 
-Note that ``make signoff`` fails until ``make port-skew`` exists and the equivalence tool's
-proof of the top ends with an answer. In the release trial, the build steps, flat timing, the
-flow and floorplan checks, the unit tests, the hand-off and its read-back passed (11 steps),
-``port-skew`` failed because the target does not exist yet, and the five steps left out (both
-sign-off runs, the netlist simulations and both proofs) were counted as failed. No whole
-``make signoff`` has been run.
+A trial of the runner on b6597f8, with ``RELEASE_ONLY`` naming its cheap steps, read the
+layout of 50b0bd5 and failed ``port-skew``, which did not exist then. On the final layout the
+runs above were made one at a time and not by the runner, and no whole ``make signoff`` has
+been run.
