@@ -186,9 +186,9 @@ the reset has ended. The constraints bound each reset's wire to its synchronizer
 check no hold on it, so you only need to deliver a clean level.
 
 ``make netlist-ci`` starts both routed netlists of the final layout from an unknown state
-with both resets asserted. Every stream and register-port output was known in every sample after
-the allowed delay, and after release ``STATUS`` read 0x1e, with all four channels reporting
-their reset done.
+with both resets asserted. Every stream and register-port output was known in every sample
+after the allowed delay, and after release ``STATUS`` read 0x1e, with all four channels
+reporting their reset done.
 
 The two resets need no order. A register request made while the core is in reset is held until
 the core has left reset and all four partitions have reported, and a register-port reset
