@@ -20,9 +20,10 @@ hand-off run               ``make handoff check-views`` on commit 82380e8 (clean
 final-layout checks        ``make port-skew``, ``make flat-timing``, ``make netlist-ci``,
                            ``make equivalence-top`` and ``make equivalence-channel`` on the final
                            databases (``runs/final_closure.rst``)
-partition's whole run      the partition's whole sign-off run on 124b0f3, whose GDS has the same
-                           bytes as the final one (``runs/final_closure.rst``)
-top's whole run            the top's whole sign-off run on c88b261 (``runs/final_closure.rst``)
+partition's whole run      the partition's whole sign-off run on 313fbec, on the final layout
+                           rebuilt from synthesis (``runs/final_closure.rst``)
+top's whole run            the top's whole sign-off run on 313fbec, after the partition's
+                           (``runs/final_closure.rst``)
 =========================  ========================================================================
 
 Placement and neighbours
@@ -301,8 +302,8 @@ with the top's IR analysis.
 
 The static drop limit of 3% a rail is shared as 0.5% inside each partition and 2.5% at the top,
 because the top carries every partition's current from the bumps. The partition's whole run
-on 124b0f3 reads 0.29% on VDD and 0.31% on VSS. At the top, the top's whole run on c88b261
-(``runs/final_closure.rst``) reads [TOP-RUN]. The IR analysis uses 5 mW for each 256x64
+on 313fbec reads 0.29% on VDD and 0.31% on VSS. At the top, the top's whole run on 313fbec
+(``runs/final_closure.rst``) reads 2.03% on VDD and 1.92% on VSS. The IR analysis uses 5 mW for each 256x64
 SRAM, 7 mW for each 64x256 SRAM and 4 mW for each 128x64 register file at full rate.
 Sign-off reads a copy of each memory's Liberty without the kit's placeholder power tables, so
 these figures stand alone.
@@ -346,8 +347,8 @@ Known limits
   setup and +6.9 ps of hold slack. The top's whole run on c88b261 (``runs/final_closure.rst``)
   gives [TOP-RUN].
 * The DRC decks check a sample of windows, 80 of the partition's 400 in its whole run on
-  124b0f3, and [TOP-RUN] at the top in the top's whole run on c88b261
-  (``runs/final_closure.rst``).
+  313fbec, and 542 of the die's 2,709 at the top in the top's whole run on 313fbec
+  (``runs/final_closure.rst`` says where they lie). Windows not drawn are not checked.
 * The router reports 536 markers on the routed top, a 2 nm short and an end-of-line spacing at
   each of the 268 record pins on the notch's two edges. Each is against the die's outside,
   which the router reads as an obstruction. They stand in ``signoff/pending`` under a
