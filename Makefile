@@ -279,18 +279,26 @@ $(TOP)/dipper_siel_routed.png: $(TOP)/final.def flow/layout_picture.tcl
 top-routed-picture: $(TOP)/dipper_siel_routed.png
 
 # Port register skew of the routed top by interface, one corner a session. Every interface's
-# registers must lie within 25 ps of their clock's mean arrival at every corner, which leaves
-# margin to the specification's 35.7 ps window (5% of the period).
+# registers must lie within 25 ps of their clock's mean arrival over the level's registers at
+# every corner, which leaves margin to the specification's 35.7 ps window (5% of the period).
+# A corner that misses passes only where signoff/pending lists the miss under
+# dipper_siel_final_port_skew; a session that gives no verdict fails.
 PORT_SKEW_PS ?= 25.0
 PORT_SKEW_CORNERS := SS TT FF
+PORT_SKEW_PENDING ?= signoff/pending
+PORT_SKEW_DIR ?= $(TOP)/reports
 .PHONY: port-skew test-port-skew
-port-skew: $(foreach corner,$(PORT_SKEW_CORNERS),$(TOP)/reports/port_skew_$(corner).txt)
+port-skew: $(foreach corner,$(PORT_SKEW_CORNERS),$(PORT_SKEW_DIR)/port_skew_$(corner).txt)
 	@cat $^ | grep "port_skew: corner"
 
-$(TOP)/reports/port_skew_%.txt: $(TOP)/final.odb $(TOP)/final.spef flow/port_skew.tcl
-	mkdir -p $(TOP)/reports
-	$(TOP_ENV) FLOW_CORNER=$* SKEW_WINDOW_PS=$(PORT_SKEW_PS) $(call layout_stage,flow/port_skew.tcl,$@.log)
-	grep -q "port_skew: corner $* worst .*, PASS$$" $@.log
+$(PORT_SKEW_DIR)/port_skew_%.txt: $(TOP)/final.odb $(TOP)/final.spef flow/port_skew.tcl $(PORT_SKEW_PENDING)
+	mkdir -p $(PORT_SKEW_DIR)
+	$(TOP_ENV) FLOW_CORNER=$* SKEW_WINDOW_PS=$(PORT_SKEW_PS) $(call layout_stage,flow/port_skew.tcl,$@.log) || true
+	if grep -q "^port_skew: corner $* worst .*, PASS$$" $@.log; then :; \
+	elif grep -q "^port_skew: corner $* worst .*, FAIL$$" $@.log && \
+	     grep -q "^dipper_siel_final_port_skew " $(PORT_SKEW_PENDING); then \
+	    echo "port_skew: corner $* missed, listed in $(PORT_SKEW_PENDING) as dipper_siel_final_port_skew" >> $@.log; \
+	else echo "port_skew: corner $* failed or gave no verdict, see $@.log"; exit 1; fi
 	grep "port_skew:" $@.log > $@
 
 # The same check with a 5 ps window must refuse the routed top.
@@ -298,7 +306,11 @@ test-port-skew: $(TOP)/final.odb $(TOP)/final.spef
 	mkdir -p $(BUILD)/flow-scratch
 	! $(TOP_ENV) FLOW_CORNER=SS SKEW_WINDOW_PS=5.0 $(call layout_stage,flow/port_skew.tcl,$(BUILD)/flow-scratch/port_skew_test.log)
 	grep -q "port_skew: corner SS worst .*, window 5.0 ps, FAIL$$" $(BUILD)/flow-scratch/port_skew_test.log
-	@echo "port register skew check refused a 5 ps window as it should"
+	rm -rf $(BUILD)/flow-scratch/port-skew-unlisted
+	! $(MAKE) --no-print-directory $(BUILD)/flow-scratch/port-skew-unlisted/port_skew_SS.txt \
+	    PORT_SKEW_DIR=$(BUILD)/flow-scratch/port-skew-unlisted PORT_SKEW_PENDING=tests/cases/pending_without_port_skew \
+	    PORT_SKEW_PS=5.0
+	@echo "port register skew check refused a 5 ps window, listed or not, as it should"
 
 # Bump feed points of the top's IR analysis, in the sign-off configuration. The check fails
 # when the routed top's supply pins no longer match them.

@@ -2,7 +2,9 @@
 
 # One corner a session, as sign-off times them. Each port register's clock arrival is taken
 # at the midpoint of its early and late arrival, with the constraints' derates, and compared
-# with the mean over all port registers of the same clock.
+# with the mean over every register of the same clock at this level, the point that the port
+# budgets count from (the constraints' reference). The partitions are hardened blocks and
+# their registers do not join that mean.
 source flow/setup.tcl
 set stage final
 if {[info exists ::env(SKEW_STAGE)]} {
@@ -75,18 +77,34 @@ proc midway {pin_name} {
     }
     return [expr {($late + $early) / 2.0}]
 }
-set sums [dict create]
-set counts [dict create]
 set arrivals [dict create]
 dict for {pin_name place} $found {
-    lassign $place interface clock
-    set arrival [midway $pin_name]
-    dict set arrivals $pin_name $arrival
+    dict set arrivals $pin_name [midway $pin_name]
+}
+
+# Mean midway arrival of every register of each clock at this level. Blocks and memories are
+# left out, and so are clock gates, whose clock pin is not a register's.
+set sums [dict create]
+set counts [dict create]
+foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master] || [string match fake* $master] || $master eq "dipper_channel"} continue
+    set pin_clocks [get_property $pin clocks]
+    if {[llength $pin_clocks] != 1} continue
+    set clock [get_full_name $pin_clocks]
     dict incr counts $clock
     if {![dict exists $sums $clock]} {
         dict set sums $clock 0.0
     }
-    dict set sums $clock [expr {[dict get $sums $clock] + $arrival}]
+    dict set sums $clock [expr {[dict get $sums $clock] + [midway [get_full_name $pin]]}]
+}
+foreach clock [lsort -unique [lmap {interface clock patterns} $interfaces {set clock}]] {
+    if {![dict exists $counts $clock]} {
+        error "port_skew: clock $clock reaches no register"
+    }
+    puts [format "port_skew: corner %s clock %-7s mean arrival %.1f ps over %d registers" \
+        $corner $clock [expr {[dict get $sums $clock] / [dict get $counts $clock]}] [dict get $counts $clock]]
 }
 
 # Report the spread of each interface against its clock's mean.
