@@ -334,8 +334,15 @@ routing                            wires get a leaf of their own in the electric
 The last rule exists because routing left the output stream's four control registers
 (``out_valid``, ``out_control``, ``in_ready``, ``skid_valid``) 35.5 ps behind the mean at the
 slow corner, on a leaf that no nearer leaf could replace. ``make port-skew`` reports the
-spread by interface at SS, TT and FF and fails above 25 ps. The run record
-``runs/final_closure.rst`` gives the figures.
+spread by interface at SS, TT and FF and fails above 25 ps unless ``signoff/pending`` lists the
+miss. The run record ``runs/final_closure.rst`` gives the figures.
+
+Every rule above measures "the mean" as the mean of the port registers alone, while the
+constraints and sign-off count from the mean of all the top's own registers, which lies later
+(539 ps against 511 ps at SS on the final layout). The rules therefore centred the port
+registers on the wrong point: against the level's mean they lie 5 to 40 ps early, and sign-off's
+clocks check fails at SS (42.2 ps against 35.7 ps). Aiming the same rules at the level's mean
+is the open fix (``runs/final_closure.rst``, Sign-off's port skew).
 
 Trial placement of the top
 --------------------------

@@ -157,23 +157,26 @@ reg_clk    ``u_reg_port.hold_wdata[7]``                                         
 =========  ===================================================================  ================  ================
 
 Any lateness of your neighbouring registers' clock beyond that arrival comes out of the port
-budgets below. Inside the block, the clock tree keeps the port registers of ``clk`` within
-sign-off's window of 35.7 ps around their mean arrival. Port registers that routing leaves late
-get a leaf of their own in the electrical ECO (``doc/floorplan.rst``, Top clock tree).
-``make port-skew`` on the final layout reads each register's arrival midway between early and
-late and gives these offsets from the mean of its clock's port registers:
+budgets below. The port registers of ``clk`` do not lie close to that reference. ``make
+port-skew`` on the final layout reads each register's arrival midway between early and late
+and gives these offsets from the mean over all the top's own registers of its clock:
 
 =========  =======  =========  ==================  ==================  ==================
 Interface  Clock    Registers  SS (ps)             TT (ps)             FF (ps)
 =========  =======  =========  ==================  ==================  ==================
-record     clk      268        -11.4 to +15.9      -7.5 to +12.2       -4.6 to +10.3
-edge       clk      264        -11.7 to +2.4       -10.2 to +0.6       -9.9 to -0.8
-register   reg_clk  86         -3.3 to +3.9        -2.6 to +2.9        -2.2 to +2.3
+record     clk      268        -39.9 to -12.5      -27.7 to -8.0       -20.1 to -5.2
+edge       clk      264        -40.1 to -26.0      -30.4 to -19.5      -25.4 to -16.3
+register   reg_clk  86         -3.0 to +4.2        -2.4 to +3.1        -2.0 to +2.5
 =========  =======  =========  ==================  ==================  ==================
 
-The worst register, ``g_channel[0].u_rec_gate.rec_tready`` at SS, lies 15.9 ps from the mean,
-against the 25 ps at which ``make port-skew`` fails. Sign-off's own reading of the worst port
-register in the top's whole run on c88b261 (``runs/final_closure.rst``) is [TOP-RUN].
+Sign-off's clocks check, in the top's whole run on 313fbec (``runs/final_closure.rst``), reads
+the worst ``clk`` port register, ``u_output.u_skid.g_control.out_control``, 42.2 ps before the
+reference at SS, against its window of 35.7 ps (32.2 ps at TT and 27.0 ps at FF pass), and
+``reg_clk`` within 4.2 ps. The top is not signed off for that reason (Known limits). The
+block's port timing itself is met at every corner: the budgets count from the reference, and
+the early port registers are timed as they lie. What the early clock means for you is less
+hold margin on the record inputs and less setup margin on the edge outputs than a centred
+register would leave; both are in the views.
 
 Resets
 ------
@@ -343,9 +346,11 @@ memories. ``make test-macro-list`` shows it refusing ``tests/cases/withdrawn_mac
 Known limits
 ------------
 
-* The partition's whole run on 124b0f3 gives SIGNOFF PASS with 28 checks passed, +15.4 ps of
-  setup and +6.9 ps of hold slack. The top's whole run on c88b261 (``runs/final_closure.rst``)
-  gives [TOP-RUN].
+* The partition's whole run on 313fbec gives SIGNOFF PASS with 28 checks passed, +15.4 ps of
+  setup and +6.9 ps of hold slack. The top's whole run on 313fbec (``runs/final_closure.rst``)
+  gives SIGNOFF FAIL: 28 checks pass (+13.5 ps setup, +7.0 ps hold, 2.03% IR drop) and the
+  clocks check fails on the ``clk`` port registers' skew at SS, 42.2 ps against 35.7 ps. The
+  miss stands in ``signoff/pending``.
 * The DRC decks check a sample of windows, 80 of the partition's 400 in its whole run on
   313fbec, and 542 of the die's 2,709 at the top in the top's whole run on 313fbec
   (``runs/final_closure.rst`` says where they lie). Windows not drawn are not checked.

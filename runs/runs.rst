@@ -42,6 +42,11 @@ top closure                  f2e2b07      GDS             +12.2     0          +
 top fourth whole sign-off,   f2e2b07      GDS             +15.8     0          +7.4 ps   0           0 outside    sign-off's figures
 stopped before the clock                                                                             stock rules
 audit
+partition whole sign-off on  313fbec      GDS             +15.4     0          +6.9 ps   0           0 in 80 of   62.3%; SIGNOFF PASS
+the final layout                                                                                     400 windows
+top whole sign-off on the    313fbec      GDS             +13.5     0          +7.0 ps   0           0 in 542 of  sign-off's figures;
+final layout                                                                                         2,709        clocks fails: port
+                                                                                                     windows      skew 42.2 ps at SS
 ===========================  ===========  ==============  ========  =========  ========  ==========  ===========  ====================
 
 Records
@@ -61,3 +66,6 @@ Records
   power, and the GDS merge faults that it found.
 * ``closure.rst``: the supply grids, the clock tree fixes, the SLVT share and the ECO stages that
   close both levels, and the later whole runs.
+* ``final_closure.rst``: the reproducible GDS, the port registers' clock leaf, flat timing
+  against sign-off's reference, the router's notch markers, the top's equivalence proof, and
+  both levels' whole runs on the final layout, with sign-off's port skew.

@@ -1,0 +1,248 @@
+Final closure of both levels
+============================
+
+This record covers the runs that take both levels to their last whole sign-off runs: a GDS
+stream that gives the same bytes on every rebuild, port registers placed on the clock tree with
+margin, flat timing read against sign-off's port reference, the router's notch markers listed
+with their evidence, and the equivalence tool's proof of the routed top.
+
+Reproducible GDS
+----------------
+
+The top's ``levels`` check ties each partition to the checksum of the GDS that the partition's
+own run read. The stock stream script wrote the time into the GDS header, so every rebuild of
+the partition broke that tie. Both levels now stream through ``flow/stream_gds.py``, which
+writes no time stamp (124b0f3).
+
+=============================================  ===========================================
+Run                                            Result
+=============================================  ===========================================
+partition streamed twice from one DEF          same sha256 (a3806050...)
+that stream against the signed-off GDS of      same cells and shapes by klayout's layout
+f2e2b07 (54e7bd9d...)                          compare, 257 cells each
+both levels' layouts rebuilt twice, at         partition GDS a3806050... both times, top
+d687071 and at c88b261 (with the top's         DEF 0c3f5170... and GDS 210e0d6a... both times
+synthesis)
+top streamed twice from one DEF                same sha256 (210e0d6a...)
+both levels rebuilt from synthesis on a new    partition GDS a3806050..., top DEF
+machine at 313fbec, by ``make top-final``      0c3f5170... and GDS 210e0d6a..., the same
+and ``channel-final`` at eight threads         bytes as before
+(5 min 37 s)
+=============================================  ===========================================
+
+Port registers
+--------------
+
+``make port-skew`` (``flow/port_skew.tcl``) loads one corner a session, reads the routed wires
+and the constraints, and takes each port register's clock arrival midway between early and
+late, as sign-off does. On the layout of 50b0bd5 the output stream's four control registers
+(``out_valid``, ``out_control``, ``in_ready``, ``skid_valid``) lay 35.5 ps behind the mean at
+SS. They shared ``clkbuf_leaf_21_clk``, the sixth level of a branch that the tree builder
+had made deep, and no leaf within 30 um arrived nearer the mean, so the move to another leaf
+found nothing. Their gated neighbours had been lifted already.
+
+The electrical ECO now gives such registers a leaf of their own, a copy of the buffer one level
+up (``clkbuf_15_5__f_clk``) placed among them and fed from that buffer's input net
+(d687071). It does so on the extracted wires before the timing ECO, so that hold repair sees
+the new branch routed. A first version did it in the timing ECO itself and left 3.0 ps of
+hold on a scan hop from ``out_control``. A copy of the leaf in place of the buffer above it
+saved only 4 ps, because its input wire stayed long.
+
+=========  =========  ==================  ==================  ==================
+Corner     Interface  50b0bd5             c88b261             Registers
+=========  =========  ==================  ==================  ==================
+SS         record     -11.8 to +15.5      -11.4 to +15.9      268
+SS         edge       -1.7 to +35.5       -11.7 to +2.4       264
+SS         register   -3.3 to +3.9        -3.3 to +3.9        86 (``reg_clk``)
+TT         record     -7.7 to +11.9       -7.5 to +12.2
+TT         edge       -3.3 to +23.2       -10.2 to +0.6
+TT         register   -2.6 to +2.9        -2.6 to +2.9
+FF         record     -4.8 to +10.1       -4.6 to +10.3
+FF         edge       -4.9 to +15.9       -9.9 to -0.8
+FF         register   -2.2 to +2.3        -2.2 to +2.3
+=========  =========  ==================  ==================  ==================
+
+Offsets are in ps from the mean of the clock's port registers, the reference that
+``make port-skew`` used until ceeeee3. Against it the worst register lay 15.9 ps from the mean.
+Sign-off counts from the mean over all the level's registers, and there the same layout misses
+(Sign-off's port skew, below).
+
+Flat timing
+-----------
+
+With the control registers 11.7 ps ahead of the mean, ``make flat-timing`` read -3.9 ps of
+hold at ``edge_tvalid`` at FF, where the top alone read +7.5 ps. The path was the same in both.
+The difference was the reference of the port budgets: the constraints count them from the
+register nearest the mean clock arrival, and in a flat reading the partitions' 74,000
+registers, which lie deeper in the tree, join that mean and move it later. Sign-off reads each
+partition as a hardened block, so its mean is the top's own registers'. The flat session now
+finds that register itself and gives it to the constraints (c88b261), and the top's own
+endpoints then read the same in both.
+
+===========================  ==================  ==================
+Figure (c88b261 layout)      before the change   after
+===========================  ==================  ==================
+func SS setup                +11.7 ps            +11.7 ps
+func FF hold                 -3.9 ps             +7.4 ps
+shift FF hold                -3.9 ps             +7.4 ps
+top's own, FF hold           -3.9 ps             +7.5 ps (alone +7.5)
+each partition copy, hold    +7.4 ps             +7.4 ps (alone +7.4)
+===========================  ==================  ==================
+
+Router markers at the notch
+---------------------------
+
+The router's report on the routed top holds 536 markers, and all of them are at the notch:
+for each of the 268 record pins on the notch's two edges, one 2 nm short and one end-of-line
+spacing against an obstruction with no name, on the edge line itself (x = 313.794 um on M4,
+y = 213.03 um on M5). The DEF places each pin shape inside the die with one side on the
+edge, so the obstruction is the router's reading of the die's outside. The top's fourth whole
+run drew DRC windows that held these pin shapes on both edges (windows 124 and 140 with 144
+M4 shapes on the west edge, ten windows with M5 shapes on the north edge), and no marker of any
+rule lay within 0.5 um of either edge. The markers stand in ``signoff/pending`` under a
+``tool:`` reason, and ``make check-flow`` counts them apart from ``router_markers``, which is 0.
+
+The row was tried again on the rebuild at 313fbec, with the router of the same version
+(``tools/README.rst``): ``make check-flow`` counted 536 notch markers again and 0 others, and
+the top's whole run on that layout passed sign-off's own ``routing`` check (0 violations, 0
+shorts) and ``drc`` (below).
+
+Equivalence of the top
+----------------------
+
+The equivalence tool proves the routed top of c88b261 equal to its RTL in 17 s
+(``make equivalence-top``), and the partition in 457 s. ``tools/README.rst`` records the three
+attempts that got there and why the earlier runs had no answer.
+
+Own checks on c88b261
+---------------------
+
+===============================  ==========================================================
+Check                            Result
+===============================  ==========================================================
+``make port-skew``               worst 15.9 ps (SS, record) against the port registers' mean;
+                                 40.1 ps against the level's mean (ceeeee3), listed
+``make flat-timing``             PASS, func SS setup +11.7 ps, FF hold +7.4 ps, shift met
+``make check-flow``              PASS at both levels, SLVT 15.4% and 22.8%
+``make unit-tests``              window fetch 5 cycles, contended 5, Newton pass 10
+``make netlist-ci``              scan shift through every chain and four-state reset at both
+                                 levels pass, and each bad case is refused
+``make equivalence-top``         EQUIVALENT, 17 s
+``make equivalence-channel``     EQUIVALENT, 457 s
+``make check-views``             hand-off views against the flow within 0.5 ps at SS and FF
+===============================  ==========================================================
+
+Whole runs
+----------
+
+Both whole runs ran on commit 313fbec, whose layout has the same bytes as the one built at
+c88b261, the partition's first, since the top's ``levels`` check ties to the GDS that the
+partition's own run read.
+
+The partition's run (``signoff run signoff/dipper_channel.toml -j 14 --record``) took 15
+minutes and gives SIGNOFF PASS with 28 checks passed:
+
+::
+
+    PASS  slack        36 of 36 items passed, 466 s
+    PASS  clocks       10 of 10 items passed, 799 s
+    PASS  ir           2 of 2 items passed, 908 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS dipper_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============================  =====================================================
+Figure                         Partition, 313fbec
+=============================  =====================================================
+setup, func SS                 +15.4 ps
+hold, func FF                  +6.9 ps
+setup, shift SS                +5.626 ns
+port-register skew (clocks)    7.3 ps at SS, 4.1 ps at TT, 2.5 ps at FF (window
+                               35.7 ps), ``u_skid.edge_tuser[0]`` at SS
+static IR drop                 0.29% VDD, 0.31% VSS (at most 0.5%)
+power (TT, ``workload``)       83.9 mW
+coverage                       lines 894 of 894, branches 387 of 387
+mutants                        30 of 30, control 20 of 20
+DRC                            0 judged markers in 80 of the die's 400 windows
+outline goal                   38,848 um2 (38,848 to 38,849)
+cells                          65,402 synthesized
+=============================  =====================================================
+
+The top's run (``signoff run signoff/dipper_siel.toml -j 8 --record``) took 207 minutes, 150 of
+them in the constraint and clock audit of the top's 689 ports at SS, and gives SIGNOFF FAIL:
+28 checks pass and ``clocks`` fails on one item.
+
+::
+
+    PASS  drc          3 of 3 items passed, 3442 s
+            note: the deck ran on 542 of the die's 2709 windows; --seed draws others
+    PASS  exceptions   3 of 3 items passed, 12431 s
+    FAIL  clocks       15 of 16 items passed, 12431 s
+            fail port_skew/func/SS/clk: 0.042209 ns (at most 0.0357), u_output.u_skid.g_control.out_control$_DFFE_PP_/CLK at 0.5032, mean 0.5454; 36 of 538 port registers over
+    PASS  sdc          21 of 21 items passed, 12432 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL dipper_siel (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============================  =====================================================
+Figure                         Top, 313fbec
+=============================  =====================================================
+setup, func SS                 +13.5 ps (``edge_tready`` to ``out_control``)
+hold, func FF                  +7.0 ps
+setup, shift SS                +440 ps
+port-register skew (clocks)    clk: 42.2 ps at SS (fails, 35.7 ps), 32.2 ps at TT,
+                               27.0 ps at FF; reg_clk: 4.2, 3.0 and 2.3 ps
+clock-pin slew, TT             33.7 ps (at most 60)
+static IR drop                 2.03% VDD, 1.92% VSS (at most 2.5%)
+power (TT, six bench tests)    384.4 mW, of which each partition counts with the
+                               83.9 mW of its own run
+coverage                       lines 1,400 of 1,407, branches 565 of 569
+mutants                        27 of 30, control 20 of 20
+DRC                            0 judged markers in 542 of the die's 2,709 windows
+routing                        0 violations, 0 shorts, 0 opens
+levels                         the partition's run on the same GDS says PASS
+outline goal                   267,390 um2 (267,389 to 267,391)
+cells                          38,151 synthesized, 52,633 placed
+=============================  =====================================================
+
+Sign-off's port skew
+--------------------
+
+Sign-off measures each port register's clock arrival against the reference that the port
+budgets count from: the register nearest the mean clock arrival over all the top's own
+registers (545.4 ps at SS, ``g_channel[1].u_link_master.tx_rest[12]``). ``make port-skew``
+had measured against the mean of the port registers alone (510.8 ps), and the layout's
+balancing (the tree's lifted leaves, ``balance_port_registers`` and ``branch_port_registers``
+in ``flow/clock_balance.tcl``) aimed at that mean too. Against it the port registers lay within
+15.9 ps; against the level's mean they all lie early, 5 to 42 ps, since the top's own logic
+behind them (merge, queue, formatter) sits deeper in the tree.
+
+``make port-skew`` now takes the mean over every register of the clock at this level, leaving
+out the partitions, memories and clock gates (ceeeee3). On the same layout it reads:
+
+=========  =========  ==================  =====================  ==========================
+Corner     Interface  Registers           Offsets (ps)           Sign-off's worst (ps)
+=========  =========  ==================  =====================  ==========================
+SS         record     268                 -39.9 to -12.5         42.2 (clk, both
+SS         edge       264                 -40.1 to -26.0         interfaces)
+SS         register   86 (``reg_clk``)    -3.0 to +4.2           4.2
+TT         record                         -27.7 to -8.0          32.2
+TT         edge                           -30.4 to -19.5
+TT         register                       -2.4 to +3.1           3.0
+FF         record                         -20.1 to -5.2          27.0
+FF         edge                           -25.4 to -16.3
+FF         register                       -2.0 to +2.5           2.3
+=========  =========  ==================  =====================  ==========================
+
+The own figure is about 2 ps under sign-off's at each corner, because sign-off measures from
+the reference register's arrival (545.4 ps) and not from the mean itself (539.2 ps by this
+check). Both miss at SS, sign-off's 35.7 ps and the own aim of 25 ps, and the own check misses
+its aim at TT and FF as well. ``signoff/pending`` lists both with these figures, under
+``dipper_siel:clocks:port_skew/func/SS/clk`` and ``dipper_siel_final_port_skew``.
+
+The cure is in the tree, not the constraints: the port registers' branches need about 20 ps
+more insertion at SS (record -39.9 to -12.5 becomes about -20 to +8), by aiming the tree's
+lifting and the ECO's port branches at the level's mean, or a delay buffer ahead of the port
+registers' leaves. Their input hold and output setup count from the same reference, so the
+edge stream's output setup (+13.5 ps now, launched from ``out_control``) is the path to watch.
+The layout has not been rebuilt for it in this record, and a whole run of the top takes 3.5
+hours.
