@@ -129,7 +129,13 @@ Check                            Result
                                  levels pass, and each bad case is refused
 ``make equivalence-top``         EQUIVALENT, 17 s
 ``make equivalence-channel``     EQUIVALENT, 457 s
-``make check-views``             hand-off views against the flow within 0.5 ps at SS and FF
+``make check-views``             hand-off views against the flow within 0.5 ps at SS and FF,
+                                 again on 313fbec (SS setup +0.3 ps, FF setup +0.5 ps, hold
+                                 0.0 ps at both)
+``make ci``, fresh clone         cea85d8: passed in 19 min 22 s; ceeeee3 (the port skew
+                                 check against the level's mean, both misses listed): passed
+                                 in 19 min 2 s. Empty HOME, ``.ci/run``; each clone's own
+                                 rebuild gave the final layout's bytes
 ===============================  ==========================================================
 
 Whole runs
