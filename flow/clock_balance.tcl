@@ -33,7 +33,7 @@ proc ungated_leaves {root_net} {
     return $leaves
 }
 
-# Move each port register whose clock arrives far from the port registers' mean arrival onto
+# Move each port register whose clock arrives far from the level's mean arrival onto
 # the nearby leaf of the same tree whose registers' arrival is nearest that mean, at least 5 ps
 # nearer, with at most four registers added to a leaf. Sign-off holds port registers within a
 # window around that mean, at the midpoint of the early and late arrivals at each corner, and
@@ -43,6 +43,28 @@ proc ungated_leaves {root_net} {
 # the constraints' derates, 0.95 early and 1.05 late, worked back to their midpoint.
 proc midway_arrival {pin} {
     return [expr {[get_property $pin arrival_max_rise] / 1.05}]
+}
+# The mean midway arrival over every register of the clock at this level, the point that the
+# port budgets and sign-off's window of port registers count from. Clock gates, memories and
+# the hardened partitions are no sinks of this level's tree and are left out. The port
+# registers alone arrive about 30 ps before it at the slow corner on the routed top, so a rule
+# that centred them on their own mean left them early against the level's.
+proc level_mean_arrival {clock_name} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} continue
+        if {[string match ICG* [get_property $cell ref_name]]} continue
+        set pin_clocks [get_property $pin clocks]
+        if {[llength $pin_clocks] != 1 || [get_full_name $pin_clocks] ne $clock_name} continue
+        set sum [expr {$sum + [midway_arrival $pin]}]
+        incr count
+    }
+    if {!$count} {
+        error "clock_balance: clock $clock_name reaches no register"
+    }
+    return [expr {$sum / $count}]
 }
 proc port_register_clocks {clock_name exclude} {
     set clocks {}
@@ -75,11 +97,7 @@ proc port_register_clocks {clock_name exclude} {
 }
 proc balance_port_registers {stage clock_name aim reach exclude} {
     set registers [port_register_clocks $clock_name $exclude]
-    set sum 0.0
-    foreach name $registers {
-        set sum [expr {$sum + [midway_arrival [get_pins $name]]}]
-    }
-    set mean [expr {$sum / [llength $registers]}]
+    set mean [level_mean_arrival $clock_name]
     set leaves {}
     foreach leaf [ungated_leaves $clock_name] {
         lassign $leaf net driver
@@ -118,25 +136,21 @@ proc balance_port_registers {stage clock_name aim reach exclude} {
         $iterm connect $best
         dict incr added [$best getName]
         incr moved
-        puts [format "$stage: %s moved to %s, %.1f ps from the port mean before, about %.1f after" \
+        puts [format "$stage: %s moved to %s, %.1f ps from the level's mean before, about %.1f after" \
             $name [$best getName] $off $best_off]
     }
     puts "$stage: $moved of [llength $registers] port registers moved to other leaves"
     return $moved
 }
 
-# Give the port registers of a leaf that arrive more than the aim behind the port registers'
-# mean a leaf buffer of their own, a copy of a tree buffer further up the same branch, placed
+# Give the port registers of a leaf that arrive more than the aim behind the level's mean
+# arrival a leaf buffer of their own, a copy of a tree buffer further up the same branch, placed
 # among them and fed from that buffer's input net. The late registers of a leaf are few, and
 # lifting the whole leaf would move every other register on it as well.
 proc branch_port_registers {stage clock_name aim exclude} {
     set block [ord::get_db_block]
     set registers [port_register_clocks $clock_name $exclude]
-    set sum 0.0
-    foreach name $registers {
-        set sum [expr {$sum + [midway_arrival [get_pins $name]]}]
-    }
-    set mean [expr {$sum / [llength $registers]}]
+    set mean [level_mean_arrival $clock_name]
 
     # group the late registers by leaf
     set late [dict create]
@@ -222,5 +236,98 @@ proc branch_port_registers {stage clock_name aim exclude} {
         global_connect
     }
     puts "$stage: $branches branches of their own for late port registers"
+    return $branches
+}
+
+# Give the port registers of a leaf that arrive more than the aim before the level's mean
+# arrival a later clock: one or two buffers, each a copy of the leaf's own driver, fed from the
+# leaf net and placed among the registers, which then hang on the last of them. A leaf of the
+# record slices or of the output stream carries port registers almost alone, and the tree
+# builder left those leaves up to 40 ps before the mean, where the port budgets count from it.
+# Each stage is taken to add what the leaf's driver adds from its input to its output.
+proc delay_port_registers {stage clock_name aim exclude} {
+    set block [ord::get_db_block]
+    set registers [port_register_clocks $clock_name $exclude]
+    set mean [level_mean_arrival $clock_name]
+
+    # group the early registers by leaf
+    set early [dict create]
+    foreach name $registers {
+        set off [expr {[midway_arrival [get_pins $name]] - $mean}]
+        if {$off >= -$aim} continue
+        set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+        dict lappend early [$net getName] [list $name $off]
+    }
+
+    set branches 0
+    dict for {leaf_name members} $early {
+        set net [$block findNet $leaf_name]
+        set leaf {}
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set leaf [$pin getInst]
+            }
+        }
+        if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+
+        # the group's mean earliness and the middle of its registers
+        set off_sum 0.0
+        set x_sum 0
+        set y_sum 0
+        foreach member $members {
+            lassign $member name off
+            set off_sum [expr {$off_sum + $off}]
+            lassign [[[sta::sta_to_db_pin [get_pins $name]] getInst] getLocation] x y
+            incr x_sum $x
+            incr y_sum $y
+        }
+        set off [expr {$off_sum / [llength $members]}]
+        set x [expr {$x_sum / [llength $members]}]
+        set y [expr {$y_sum / [llength $members]}]
+
+        # the number of stages that brings the group nearest the mean, at least 5 ps nearer
+        set step [expr {[midway_arrival [get_pins [$leaf getName]/Y]] - \
+            [midway_arrival [get_pins [$leaf getName]/A]]}]
+        if {$step <= 0.0} continue
+        set stages 0
+        set best_off $off
+        foreach count {1 2} {
+            set new_off [expr {$off + $count * $step}]
+            if {abs($new_off) < abs($best_off) - 5.0} {
+                set stages $count
+                set best_off $new_off
+            }
+        }
+        if {!$stages} {
+            puts [format "$stage: no later clock found for %d port registers on %s, %.1f ps before the mean" \
+                [llength $members] $leaf_name $off]
+            continue
+        }
+
+        regsub -all {[^A-Za-z0-9_]} $leaf_name _ stem
+        set feed $net
+        for {set index 1} {$index <= $stages} {incr index} {
+            set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_late_${stage}_${index}_$stem]
+            set out [odb::dbNet_create $block clknet_late_${stage}_${index}_$stem]
+            $out setSigType CLOCK
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $out
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set feed $out
+        }
+        foreach member $members {
+            set pin [sta::sta_to_db_pin [get_pins [lindex $member 0]]]
+            $pin disconnect
+            $pin connect $feed
+        }
+        incr branches
+        puts [format "$stage: %d port registers of %s behind %d buffers, %.1f ps before the mean before, about %.1f after" \
+            [llength $members] $leaf_name $stages $off $best_off]
+    }
+    if {$branches} {
+        global_connect
+    }
+    puts "$stage: $branches later branches for early port registers"
     return $branches
 }

@@ -100,12 +100,13 @@ estimate_parasitics -placement
 # Move the clock input of each listed clock gate up the tree, onto the net at which the mean
 # arrival of the registers behind the gate comes nearest the clock's mean arrival. The tree
 # builder can leave a gated branch of port registers far behind that mean, while their port
-# budgets and their skew window count from it.
+# budgets and their skew window count from it. Both are midway arrivals at the slow corner: the
+# late arrival alone, against sign-off's midway mean, left the gate's registers 28 ps early.
 proc gate_lateness {gate_name clock_name} {
     set arrivals {}
     foreach pin [get_fanout -from [get_pins $gate_name/GCLK] -endpoints_only] {
         if {[get_property $pin direction] ne "input"} continue
-        lappend arrivals [get_property $pin arrival_max_rise]
+        lappend arrivals [midway_arrival $pin]
     }
     if {![llength $arrivals]} {
         error "cts: no register behind $gate_name"
@@ -114,7 +115,7 @@ proc gate_lateness {gate_name clock_name} {
     foreach arrival $arrivals {
         set sum [expr {$sum + $arrival}]
     }
-    return [expr {$sum / [llength $arrivals] - [mean_clock_arrival $clock_name slow]}]
+    return [expr {$sum / [llength $arrivals] - [level_mean_arrival $clock_name]}]
 }
 # Feed a moved gate from a copy of the chosen net's own driver, placed at the gate and driven
 # from that driver's input net, so that the gate gets the chosen net's arrival without a long
@@ -216,18 +217,14 @@ if {[info exists cts_port_gates]} {
             $gate_name [$best getName] $late $clock_name [gate_lateness $gate_name $clock_name]]
     }
 }
-# Lift the leaves whose port registers arrive more than the given lateness behind the port
-# registers' mean up the tree, as the output gates are lifted, each through a copy of the
+# Lift the leaves whose port registers arrive more than the given lateness behind the level's
+# mean arrival up the tree, as the output gates are lifted, each through a copy of the
 # chosen net's driver placed at the leaf's driver. Moving single registers to other leaves
 # cannot mend a region whose leaves all arrive late, as the merge's did by 51 ps.
 proc lift_late_leaves {clock_name lateness exclude} {
     set block [ord::get_db_block]
     set registers [port_register_clocks $clock_name $exclude]
-    set sum 0.0
-    foreach name $registers {
-        set sum [expr {$sum + [midway_arrival [get_pins $name]]}]
-    }
-    set mean [expr {$sum / [llength $registers]}]
+    set mean [level_mean_arrival $clock_name]
     set late [dict create]
     foreach name $registers {
         set off [expr {[midway_arrival [get_pins $name]] - $mean}]
@@ -278,6 +275,10 @@ proc lift_late_leaves {clock_name lateness exclude} {
 }
 if {[info exists cts_lift_lateness]} {
     lift_late_leaves {*}$cts_lift_lateness
+    estimate_parasitics -placement
+}
+if {[info exists cts_port_delay_aim]} {
+    delay_port_registers cts {*}$cts_port_delay_aim
     estimate_parasitics -placement
 }
 if {[info exists cts_port_skew_aim]} {

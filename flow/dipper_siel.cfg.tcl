@@ -208,15 +208,20 @@ set cts_port_gates {u_output.u_skid.u_main_gate.u_icg clk u_output.u_skid.u_skid
 # shorter than the LVT one's, and it does not count in the repair, which leaves clock cells alone.
 set cts_port_gate_master ICGx8DC_ASAP7_75t_SL
 
-# Port registers of clk more than 10 ps from the port registers' mean arrival move to a leaf
-# within 50 um whose registers lie nearer it. Sign-off allows 35.7 ps, and routing moved the
+# Port registers of clk more than 10 ps from the level's mean arrival move to a leaf
+# within 30 um whose registers lie nearer it. Sign-off allows 35.7 ps, and routing moved the
 # last of them, in the merge, up to 13 ps further from that mean than the tree's estimate.
 set cts_port_skew_aim [list clk 10.0 30.0 {clk reg_clk rst_n reg_rst_n scan_en test_mode}]
 
-# Leaves whose port registers of clk lie more than 20 ps behind the port registers' mean after
+# Leaves whose port registers of clk lie more than 20 ps behind the level's mean after
 # the tree move up the tree. In the merge, every leaf within 60 um lay about 50 ps behind it
 # once routed, so no register had a nearer leaf to move to.
 set cts_lift_lateness [list clk 20.0 {clk reg_clk rst_n reg_rst_n scan_en test_mode}]
+
+# Port registers of clk more than 12 ps before the level's mean after the tree hang on one or
+# two buffers fed from their leaf. The record slices' leaves and the output stream's came out of
+# the tree 17 to 40 ps before that mean at the slow corner, once routed.
+set cts_port_delay_aim [list clk 12.0 {clk reg_clk rst_n reg_rst_n scan_en test_mode}]
 
 # Global-route repair may take SLVT. Afterwards the SLVT cells with the most setup slack go back
 # to LVT until SLVT is 26.5% of the cells, since that repair alone left 33% of the top SLVT.
@@ -245,16 +250,20 @@ set eco_cap_margin 10
 set eco_setup_margin 20.0
 set eco_port_buffer BUFx2_ASAP7_75t_R
 
-# Port registers of clk more than 25 ps from the port registers' mean arrival after routing
+# Port registers of clk more than 25 ps from the level's mean arrival after routing
 # move to a leaf within 30 um whose registers lie nearer it, on the extracted wires. The move at
 # the tree works on estimates, and routing left some of them up to 57 ps from the mean.
 set eco_port_skew_aim [list clk 25.0 30.0 {clk reg_clk rst_n reg_rst_n scan_en test_mode}]
 
 # Port registers of clk more than 20 ps behind that mean on the routed wires get a leaf buffer
 # of their own, fed higher up their branch, in the electrical ECO and again in the timing ECO.
-# Routing left the output stream's four control registers 35 ps behind it at the slow corner,
-# on a leaf that no nearer leaf could replace.
+# Measured against the port registers' own mean, this rule once moved the output stream's four
+# control registers to 40 ps before the level's mean at the slow corner.
 set eco_port_branch_aim [list clk 20.0 {clk reg_clk rst_n reg_rst_n scan_en test_mode}]
+
+# Port registers of clk more than 20 ps before that mean on the routed wires get a later leaf
+# buffer of their own, fed from their leaf, in both ECOs.
+set eco_port_delay_aim [list clk 20.0 {clk reg_clk rst_n reg_rst_n scan_en test_mode}]
 set eco_hold_margin 4.0
 set finish_stage 8_eco_timing
 

@@ -66,11 +66,15 @@ proc net_pins {} {
 }
 set before [net_pins]
 
-# Give the port registers that routing left far behind the port registers' mean arrival a
+# Give the port registers that routing left far behind or before the level's mean arrival a
 # leaf of their own, here on the extracted wires, so that the timing ECO sees its routed wire.
 if {[info exists eco_port_branch_aim]} {
     source flow/clock_balance.tcl
     branch_port_registers eco {*}$eco_port_branch_aim
+}
+if {[info exists eco_port_delay_aim]} {
+    source flow/clock_balance.tcl
+    delay_port_registers eco {*}$eco_port_delay_aim
 }
 
 # repair slew and capacitance with a margin, then legalize the new cells

@@ -39,13 +39,16 @@ proc net_pins {} {
 # repair setup and hold without SLVT, then legalize the changed cells
 set before [net_pins]
 
-# Move the port registers that routing left far from the port registers' mean arrival, as the
+# Move the port registers that routing left far from the level's mean arrival, as the
 # extracted wires give it, onto nearer leaves. Their old and new leaf nets are routed again.
 if {[info exists eco_port_skew_aim]} {
     balance_port_registers eco {*}$eco_port_skew_aim
 }
 if {[info exists eco_port_branch_aim]} {
     branch_port_registers eco_timing {*}$eco_port_branch_aim
+}
+if {[info exists eco_port_delay_aim]} {
+    delay_port_registers eco_timing {*}$eco_port_delay_aim
 }
 if {[info exists repair_dont_use]} {
     set_dont_use $repair_dont_use
