@@ -248,7 +248,70 @@ its aim at TT and FF as well. ``signoff/pending`` lists both with these figures,
 The cure is in the tree, not the constraints: the port registers' branches need about 20 ps
 more insertion at SS (record -39.9 to -12.5 becomes about -20 to +8), by aiming the tree's
 lifting and the ECO's port branches at the level's mean, or a delay buffer ahead of the port
-registers' leaves. Their input hold and output setup count from the same reference, so the
-edge stream's output setup (+13.5 ps now, launched from ``out_control``) is the path to watch.
-The layout has not been rebuilt for it in this record, and a whole run of the top takes 3.5
-hours.
+registers' leaves. Their input setup and output hold count from the same reference, so the
+edge stream's worst setup path (+13.5 ps, ``edge_tready`` captured at ``out_control``) moves
+with them.
+
+Port registers on the level's mean
+----------------------------------
+
+Commit 521a08c aims every port-register rule of the flow at the mean over all the top's own
+registers (``level_mean_arrival`` in ``flow/clock_balance.tcl``, the same set as ``make
+port-skew`` and sign-off take):
+
+* The output stream's two clock gates go up the tree by the midway arrival of their registers.
+  Before, the gates' registers were matched by their late arrival at SS, which is 5% above the
+  midway one, against sign-off's midway mean, and so came out 26 to 30 ps early.
+* Late leaves are lifted, registers are moved to nearer leaves and late registers get branches
+  of their own against that mean.
+* A new rule, ``delay_port_registers``, hangs the port registers of a leaf that lies more than
+  the aim before the mean on one or two buffers fed from that leaf, each a copy of the leaf's
+  driver placed among the registers. It runs at the tree (aim 12 ps, on estimates) and in both
+  ECOs (aim 20 ps, on the extracted wires).
+
+On the rebuilt top the tree found no leaf more than 12 ps early by its estimates; the routed
+wires then left the record slices' leaves 21 to 40 ps early, and the electrical ECO gave 15
+leaves a later buffer (about 23 to 28 ps each by its estimate), the timing ECO three more. The
+partition's layout is unchanged (GDS ``a3806050...``); the top's DEF is now ``01bbd99f...``
+and its GDS ``ced86088...``.
+
+``make port-skew`` on that layout, in ps from the mean over the top's own registers:
+
+=========  =========  ==================  =====================  =====================
+Corner     Interface  Registers           313fbec                521a08c
+=========  =========  ==================  =====================  =====================
+SS         record     268                 -39.9 to -12.5         -19.3 to +8.1
+SS         edge       264                 -40.1 to -26.0         -13.6 to +11.9
+SS         register   86 (``reg_clk``)    -3.0 to +4.2           -2.8 to +4.0
+TT         record                         -27.7 to -8.0          -12.5 to +7.4
+TT         edge                           -30.4 to -19.5         -10.7 to +8.7
+TT         register                       -2.4 to +3.1           -2.2 to +2.9
+FF         record                         -20.1 to -5.2          -8.4 to +7.3
+FF         edge                           -25.4 to -16.3         -9.8 to +6.6
+FF         register                       -2.0 to +2.5           -1.8 to +2.3
+worst                                     40.1, 30.4, 25.4       19.3, 12.5, 9.8 (PASS)
+=========  =========  ==================  =====================  =====================
+
+Sign-off's ``slack`` and ``electrical`` checks on that layout (``signoff run
+signoff/dipper_siel.toml --only slack,clocks,electrical -j 8``, stopped once those two had
+reported, because ``clocks`` waits for the 2.5-hour audit at SS) pass:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 2095 s
+    PASS  slack        42 of 42 items passed, 2095 s
+
+=============================  ===================  ===================
+Worst slack (sign-off)         313fbec              521a08c
+=============================  ===================  ===================
+setup, func SS                 +13.5 ps             +19.7 ps (``u_merge``)
+setup into ``out_control``     +13.5 ps             more than +19.7 ps
+output setup, func SS          not recorded         +95.3 ps (``edge_tkeep[27]``)
+hold, func FF                  +7.0 ps              +3.7 ps (a scan hop into a record
+                                                    slice register)
+output hold, func FF           not recorded         +56.7 ps (``edge_tdata[87]``)
+=============================  ===================  ===================
+
+The later port clocks help the input paths and cost hold on scan hops that leave a port
+register's neighbour for a port register; the worst of those has 3.7 ps at FF. Both levels then
+went to ``make signoff`` from a clean clone (below).
