@@ -107,6 +107,11 @@ The row was tried again on the rebuild at 313fbec, with the router of the same v
 the top's whole run on that layout passed sign-off's own ``routing`` check (0 violations, 0
 shorts) and ``drc`` (below).
 
+It was tried once more on the layout of 521a08c, whose port-register buffers changed the top's
+clock wiring but no pin: the router again marks the same 536 places, and says itself that they
+lie between ports and a notch of the die, which it counts as an obstruction, and that no wire
+mends them. ``make check-flow`` counts 536 notch markers and 0 others. The row stays.
+
 Equivalence of the top
 ----------------------
 

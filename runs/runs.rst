@@ -47,6 +47,12 @@ the final layout                                                                
 top whole sign-off on the    313fbec      GDS             +13.5     0          +7.0 ps   0           0 in 542 of  sign-off's figures;
 final layout                                                                                         2,709        clocks fails: port
                                                                                                      windows      skew 42.2 ps at SS
+top rebuilt with port        521a08c      GDS             +11.6     0          +4.3 ps   0           536 at the   SLVT 26.2%; port
+registers on the level's                                                                             notch only   skew 19.3 ps SS,
+mean (flow figures)                                                                                               12.5 TT, 9.8 FF
+top sign-off slack and       521a08c      GDS             +19.7     0          +3.7 ps   not run     not run      sign-off's figures;
+electrical only                                                                                                   stopped before the
+                                                                                                                  clock audit
 ===========================  ===========  ==============  ========  =========  ========  ==========  ===========  ====================
 
 Records
