@@ -320,3 +320,30 @@ output hold, func FF           not recorded         +56.7 ps (``edge_tdata[87]``
 The later port clocks help the input paths and cost hold on scan hops that leave a port
 register's neighbour for a port register; the worst of those has 3.7 ps at FF. Both levels then
 went to ``make signoff`` from a clean clone (below).
+
+make signoff from a clean clone
+-------------------------------
+
+``make signoff`` ran on a clean clone of 8c97f31 (the layout of 521a08c with the port-skew
+rows out of ``signoff/pending``), at eight threads for the flow and ``-j 14`` for sign-off,
+from 18:59 on 2026-12-23.
+
+===============================  ==========================================================
+Step                             Result
+===============================  ==========================================================
+``channel-final``                PASS, 2 min 45 s; partition GDS ``a3806050...``
+``channel-views``                PASS, 21 s
+``top-final``                    PASS, 3 min 43 s; top DEF ``01bbd99f...``, GDS
+                                 ``ced86088...``, the bytes of the build in the working tree
+``signoff-channel``              PASS, 20 min 49 s: SIGNOFF PASS dipper_channel, 28 passed
+                                 (setup +15.4 ps, hold +6.9 ps, the same figures as
+                                 ``runs/signoff.csv`` holds, which the run left unchanged)
+``signoff-top``                  running at this record: 24 checks had passed (slack,
+                                 electrical, clocks' inputs aside, drc, lvs, ir, power,
+                                 mutants, placement, grid, macros and the rest); sign-off's
+                                 audit of the top's ports at SS in ``func`` and ``shift``
+                                 had run for three hours
+===============================  ==========================================================
+
+``make ci`` on a fresh clone of cb858cf with an empty HOME passed in 21 min 34 s, and its
+own rebuild gave the same bytes.
