@@ -338,11 +338,13 @@ Step                             Result
 ``signoff-channel``              PASS, 20 min 49 s: SIGNOFF PASS dipper_channel, 28 passed
                                  (setup +15.4 ps, hold +6.9 ps, the same figures as
                                  ``runs/signoff.csv`` holds, which the run left unchanged)
-``signoff-top``                  running at this record: 24 checks had passed (slack,
-                                 electrical, clocks' inputs aside, drc, lvs, ir, power,
-                                 mutants, placement, grid, macros and the rest); sign-off's
-                                 audit of the top's ports at SS in ``func`` and ``shift``
-                                 had run for three hours
+``signoff-top``                  running at this record: 22 checks had passed (lock, size,
+                                 structure, design, bench, coverage, crossings, equiv, rtl,
+                                 gatesim, mutants, placement, grid, macros, lvs, drc, ir,
+                                 power, electrical, parasitics, slack, corners); clocks, sdc,
+                                 constrained, exceptions, routing, levels and goals waited
+                                 for sign-off's audit of the top's ports at SS in ``func``
+                                 and ``shift``, which had run for three hours
 ===============================  ==========================================================
 
 ``make ci`` on a fresh clone of cb858cf with an empty HOME passed in 21 min 34 s, and its
