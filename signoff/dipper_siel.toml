@@ -4,8 +4,10 @@ include = "signoff/dipper_siel.limits.toml"
 design = "designs/dipper_siel.json"
 
 # The constraint audit of the top times each of its 689 ports against both clocks, which took
-# over the default hour in the first whole run.
-patience = 3
+# over the default hour in the first whole run, 169 minutes in the run on 313fbec and did not
+# finish within the 180 minutes of patience 3 in the run on 8c97f31, while other jobs shared the
+# machine for part of it. Patience 5 gives it 300 minutes.
+patience = 5
 
 # bump feed points: begin
 # Written by scripts/bump_sources.py from build/dipper_siel/final.def: a 16 um pad on each bump of a
