@@ -157,26 +157,24 @@ reg_clk    ``u_reg_port.hold_wdata[7]``                                         
 =========  ===================================================================  ================  ================
 
 Any lateness of your neighbouring registers' clock beyond that arrival comes out of the port
-budgets below. The port registers of ``clk`` do not lie close to that reference. ``make
-port-skew`` on the final layout reads each register's arrival midway between early and late
-and gives these offsets from the mean over all the top's own registers of its clock:
+budgets below. ``make port-skew`` on the final layout (521a08c) reads each register's arrival
+midway between early and late and gives these offsets from the mean over all the top's own
+registers of its clock:
 
 =========  =======  =========  ==================  ==================  ==================
 Interface  Clock    Registers  SS (ps)             TT (ps)             FF (ps)
 =========  =======  =========  ==================  ==================  ==================
-record     clk      268        -39.9 to -12.5      -27.7 to -8.0       -20.1 to -5.2
-edge       clk      264        -40.1 to -26.0      -30.4 to -19.5      -25.4 to -16.3
-register   reg_clk  86         -3.0 to +4.2        -2.4 to +3.1        -2.0 to +2.5
+record     clk      268        -19.3 to +8.1       -12.5 to +7.4       -8.4 to +7.3
+edge       clk      264        -13.6 to +11.9      -10.7 to +8.7       -9.8 to +6.6
+register   reg_clk  86         -2.8 to +4.0        -2.2 to +2.9        -1.8 to +2.3
 =========  =======  =========  ==================  ==================  ==================
 
-Sign-off's clocks check, in the top's whole run on 313fbec (``runs/final_closure.rst``), reads
-the worst ``clk`` port register, ``u_output.u_skid.g_control.out_control``, 42.2 ps before the
-reference at SS, against its window of 35.7 ps (32.2 ps at TT and 27.0 ps at FF pass), and
-``reg_clk`` within 4.2 ps. The top is not signed off for that reason (Known limits). The
-block's port timing itself is met at every corner: the budgets count from the reference, and
-the early port registers are timed as they lie. What the early clock means for you is less
-hold margin on the record inputs and less setup margin on the edge outputs than a centred
-register would leave; both are in the views.
+The layout before 521a08c had the ``clk`` port registers 12 to 40 ps early at SS, and sign-off's
+clocks check failed on them (42.2 ps against its window of 35.7 ps, whole run on 313fbec). On
+the final layout sign-off's audit of the ports timed out in the top's whole run on 8c97f31, so
+its clocks figure is not yet known (Known limits). The block's port timing is met at every
+corner in that run: the budgets count from the reference, and the port registers are timed as
+they lie.
 
 Resets
 ------
@@ -346,11 +344,12 @@ memories. ``make test-macro-list`` shows it refusing ``tests/cases/withdrawn_mac
 Known limits
 ------------
 
-* The partition's whole run on 313fbec gives SIGNOFF PASS with 28 checks passed, +15.4 ps of
-  setup and +6.9 ps of hold slack. The top's whole run on 313fbec (``runs/final_closure.rst``)
-  gives SIGNOFF FAIL: 28 checks pass (+13.5 ps setup, +7.0 ps hold, 2.03% IR drop) and the
-  clocks check fails on the ``clk`` port registers' skew at SS, 42.2 ps against 35.7 ps. The
-  miss stands in ``signoff/pending``.
+* The partition's whole run in ``make signoff`` on 8c97f31 gives SIGNOFF PASS with 28 checks
+  passed, +15.4 ps of setup and +6.9 ps of hold slack. The top's whole run there
+  (``runs/final_closure.rst``) gives SIGNOFF FAIL: 25 checks pass (+19.7 ps setup, +3.7 ps
+  hold, 2.03% IR drop), and clocks, sdc, constrained and exceptions were not judged because
+  sign-off's audit of the ports did not finish within 180 minutes. They stand in
+  ``signoff/pending``, and the top is not signed off.
 * The DRC decks check a sample of windows, 80 of the partition's 400 in its whole run on
   313fbec, and 542 of the die's 2,709 at the top in the top's whole run on 313fbec
   (``runs/final_closure.rst`` says where they lie). Windows not drawn are not checked.

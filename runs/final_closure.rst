@@ -338,14 +338,69 @@ Step                             Result
 ``signoff-channel``              PASS, 20 min 49 s: SIGNOFF PASS dipper_channel, 28 passed
                                  (setup +15.4 ps, hold +6.9 ps, the same figures as
                                  ``runs/signoff.csv`` holds, which the run left unchanged)
-``signoff-top``                  running at this record: 22 checks had passed (lock, size,
-                                 structure, design, bench, coverage, crossings, equiv, rtl,
-                                 gatesim, mutants, placement, grid, macros, lvs, drc, ir,
-                                 power, electrical, parasitics, slack, corners); clocks, sdc,
-                                 constrained, exceptions, routing, levels and goals waited
-                                 for sign-off's audit of the top's ports at SS in ``func``
-                                 and ``shift``, which had run for three hours
+``signoff-top``                  FAIL, 224 min 31 s: SIGNOFF FAIL dipper_siel, 25 passed;
+                                 clocks, sdc, constrained and exceptions not judged
+                                 (below)
+``netlist-ci``                   PASS, 41 s: scan shift through every chain and four-state
+                                 reset of both routed netlists, each bad case refused
+``flat-timing``                  PASS, 57 s: func SS setup +11.6 ps, FF hold +4.3 ps, no
+                                 region worse flat than alone
+``check-flow``                   PASS: top setup +11.6 ps, hold +4.3 ps, SLVT 26.2%, 0
+                                 router markers beside the 536 listed notch markers
+``floorplan-final``              PASS, 1 min 59 s
+``port-skew``                    PASS: 19.3 ps at SS, 12.5 at TT, 9.8 at FF (aim 25)
+``unit-tests``                   PASS
+``equivalence-channel``          PASS, 5 min 39 s: EQUIVALENT
+``equivalence-top``              PASS, 16 s: EQUIVALENT
+``handoff``                      PASS, 31 s
+``check-views``                  running at this record; in the working tree on the same
+                                 bytes it passed: SS setup views +15.0 ps against the
+                                 flow's +11.6 (ok within 5 ps), hold +20.2 against +20.2;
+                                 FF setup +165.3 against +165.3, hold +4.3 against +4.3
 ===============================  ==========================================================
 
 ``make ci`` on a fresh clone of cb858cf with an empty HOME passed in 21 min 34 s, and its
 own rebuild gave the same bytes.
+
+The top's run gave these lines:
+
+::
+
+    PASS  slack        42 of 42 items passed, 2328 s
+    PASS  drc          3 of 3 items passed, 2453 s
+            note: the deck ran on 542 of the die's 2709 windows; --seed draws others
+    ERROR sdc          0 of 1 items passed, 13180 s
+            error run: openroad had not finished after 180 minutes (patience = 3 triples every time-out); see build/signoff/top-record/timing/func/SS/audit.log
+    ERROR exceptions   0 of 1 items passed, 13180 s
+    ERROR constrained  0 of 1 items passed, 13180 s
+    ERROR clocks       0 of 1 items passed, 13180 s
+    PASS  routing      6 of 6 items passed, 13458 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL dipper_siel (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============================  =====================================================
+Figure                         Top, 8c97f31 (layout of 521a08c)
+=============================  =====================================================
+setup, func SS                 +19.7 ps (TT +115.4, FF +164.0)
+hold, func FF                  +3.7 ps (SS +19.9, TT +12.6)
+setup, shift SS                +440.9 ps
+static IR drop                 2.03% on the worst rail (at most 2.5%)
+power (TT, six bench tests)    384.7 mW
+coverage                       lines 99.5%, branches 99.3%
+mutants                        27 of 30, control 20 of 20
+DRC                            0 judged markers in 542 of the die's 2,709 windows
+routing                        0 violations
+levels                         the partition's run in the same clone, on the same
+                               GDS, says PASS
+outline goal                   267,390 um2
+cells                          38,151 synthesized, 52,379 placed
+=============================  =====================================================
+
+Sign-off's audit of the top's ports, which the clocks, sdc, constrained and exceptions checks
+read, ran in ``func`` and ``shift`` at SS side by side from 20:06 and was stopped by sign-off at
+180 minutes, the time-out that ``patience = 3`` gives. On 313fbec the same audit took 169
+minutes. In this run ``make ci`` on a fresh clone (21 minutes) and, in the last hour, the own
+checks in the working tree shared the machine with it. ``signoff/dipper_siel.toml`` now sets
+``patience = 5`` (300 minutes), and the four checks stand in ``signoff/pending`` until the top's
+whole run is repeated. ``runs/signoff.csv`` holds the figures that this run recorded.

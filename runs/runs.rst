@@ -53,6 +53,15 @@ mean (flow figures)                                                             
 top sign-off slack and       521a08c      GDS             +19.7     0          +3.7 ps   not run     not run      sign-off's figures;
 electrical only                                                                                                   stopped before the
                                                                                                                   clock audit
+partition whole sign-off in  8c97f31      GDS             +15.4     0          +6.9 ps   0           0 in 80 of   SIGNOFF PASS
+make signoff, clean clone                                                                            400 windows
+top whole sign-off in make   8c97f31      GDS             +19.7     0          +3.7 ps   0           0 in 542 of  sign-off's figures;
+signoff, clean clone                                                                                 2,709        25 pass; port audit
+                                                                                                     windows      timed out at 180
+                                                                                                                  min: clocks, sdc,
+                                                                                                                  constrained,
+                                                                                                                  exceptions not
+                                                                                                                  judged
 ===========================  ===========  ==============  ========  =========  ========  ==========  ===========  ====================
 
 Records
