@@ -353,14 +353,16 @@ Step                             Result
 ``equivalence-channel``          PASS, 5 min 39 s: EQUIVALENT
 ``equivalence-top``              PASS, 16 s: EQUIVALENT
 ``handoff``                      PASS, 31 s
-``check-views``                  running at this record; in the working tree on the same
-                                 bytes it passed: SS setup views +15.0 ps against the
-                                 flow's +11.6 (ok within 5 ps), hold +20.2 against +20.2;
+``check-views``                  PASS, 11 min 1 s: SS setup views +15.0 ps against the
+                                 flow's +11.6 (within its 5 ps), hold +20.2 against +20.2;
                                  FF setup +165.3 against +165.3, hold +4.3 against +4.3
 ===============================  ==========================================================
 
 ``make ci`` on a fresh clone of cb858cf with an empty HOME passed in 21 min 34 s, and its
 own rebuild gave the same bytes.
+
+The runner ended with ``release: 16 passed, 1 failed`` and exit 1, after 273 minutes 25
+seconds in all.
 
 The top's run gave these lines:
 
