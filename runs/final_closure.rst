@@ -406,3 +406,8 @@ minutes. In this run ``make ci`` on a fresh clone (21 minutes) and, in the last 
 checks in the working tree shared the machine with it. ``signoff/dipper_siel.toml`` now sets
 ``patience = 5`` (300 minutes), and the four checks stand in ``signoff/pending`` until the top's
 whole run is repeated. ``runs/signoff.csv`` holds the figures that this run recorded.
+
+The partition's release run, ``signoff run signoff/dipper_channel.toml --release -j 14`` on
+9582a49 in the same clone (the same partition GDS), took 20 minutes and ended with
+``SIGNOFF PASS dipper_channel: 29 passed``; its record check compared 18 figures with
+``runs/signoff.csv`` and passed. The top's release run has not been made.
