@@ -25,9 +25,13 @@ dipper_siel,bench_throughput_pct,100
 dipper_siel,cell_area_um2,7791.25
 dipper_siel,core_area_um2,265119
 dipper_siel,die_area_um2,267390
+dipper_siel,excepted_endpoints,364
+dipper_siel,exceptions,8
 dipper_siel,hold_slack_ns,0.003651
+dipper_siel,max_delays_ns,0.714
 dipper_siel,period_ns,0.714
 dipper_siel,power_mw,384.662
 dipper_siel,setup_slack_ns,0.019742
 dipper_siel,synth_cells,38151
+dipper_siel,timed_endpoints,35530
 dipper_siel,wire_length_um,514779
