@@ -76,12 +76,12 @@ evidence for each case.
      - At 50 um bumps the top's SRAM current alone uses 2.0% of IR drop, while the partition needs 0.2 to 0.5%.
      - moderate
      - The 3% is shared as 0.5% in the partition and 2.5% at the top, with bumps on a 40 um pitch for each rail.
-     - sign-off's ``ir`` check in both levels' whole runs on 313fbec, whose layout is the final one (``runs/final_closure.rst``): the partition's passed at 0.29% on VDD and 0.31% on VSS against 0.5%, and the top's at 2.03% on VDD and 1.92% on VSS against 2.5%, with the bumps of ``scripts/bump_sources.py`` as sources. On the final layout, in the whole runs of ``make signoff`` on 8c97f31, the partition's passed at the same figures and the top's at 2.03% on the worst rail.
+     - sign-off's ``ir`` check in both levels' whole runs on 313fbec, whose layout is the final one (``runs/final_closure.rst``): the partition's passed at 0.29% on VDD and 0.31% on VSS against 0.5%, and the top's at 2.03% on VDD and 1.92% on VSS against 2.5%, with the bumps of ``scripts/bump_sources.py`` as sources. On the final layout, in the whole runs of ``make signoff`` on 8c97f31 and again on 2fc046b (both levels SIGNOFF PASS there), the partition's passed at the same figures and the top's at 2.03% on VDD and 1.92% on VSS.
    * - R13
      - Sign-off adds ``macro_mw`` to the macro Liberty's own power, which already counts about 3.8 mW a clock pin.
      - moderate
      - Sign-off gets a run-time copy of each macro Liberty without power tables.
-     - sign-off's ``power`` check on the Liberty copies that ``scripts/macro_list.tcl`` writes. The memories gave 61.10 mW, the specification's figures alone, in the partition's first whole run on 557eb6b (``runs/partition_signoff.rst``). In both levels' whole runs on 313fbec (``runs/final_closure.rst``) ``power`` passed on those copies: 83.9 mW for the partition on the ``workload`` test, and at the top each partition counted with that figure beside the register files' share. The whole runs on 8c97f31 passed ``power`` again: 83.9 mW for the partition and 384.7 mW at the top.
+     - sign-off's ``power`` check on the Liberty copies that ``scripts/macro_list.tcl`` writes. The memories gave 61.10 mW, the specification's figures alone, in the partition's first whole run on 557eb6b (``runs/partition_signoff.rst``). In both levels' whole runs on 313fbec (``runs/final_closure.rst``) ``power`` passed on those copies: 83.9 mW for the partition on the ``workload`` test, and at the top each partition counted with that figure beside the register files' share. The whole runs on 8c97f31 and on 2fc046b (inside ``make signoff``, both levels SIGNOFF PASS) passed ``power`` again: 83.9 mW for the partition and 384.7 mW at the top.
    * - P1
      - Four records of one channel in a row in merged order, released one a channel a cycle, give 16 records in 12 cycles against 8, so replay falls to 67%.
      - serious

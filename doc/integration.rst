@@ -171,10 +171,11 @@ register   reg_clk  86         -2.8 to +4.0        -2.2 to +2.9        -1.8 to +
 
 The layout before 521a08c had the ``clk`` port registers 12 to 40 ps early at SS, and sign-off's
 clocks check failed on them (42.2 ps against its window of 35.7 ps, whole run on 313fbec). On
-the final layout sign-off's audit of the ports timed out in the top's whole run on 8c97f31, so
-its clocks figure is not yet known (Known limits). The block's port timing is met at every
-corner in that run: the budgets count from the reference, and the port registers are timed as
-they lie.
+the final layout sign-off's clocks check passes in the top's whole run inside ``make signoff``
+on 2fc046b: its worst ``clk`` port register lies 18.4 ps from the mean at SS
+(``g_channel[2].u_rec_gate.beat_data[7]``), 11.7 ps at TT and 10.7 ps at FF, and the worst
+``reg_clk`` one 4.3, 3.0 and 2.3 ps. The block's port timing is met at every corner in that
+run: the budgets count from the reference, and the port registers are timed as they lie.
 
 Resets
 ------
@@ -344,12 +345,12 @@ memories. ``make test-macro-list`` shows it refusing ``tests/cases/withdrawn_mac
 Known limits
 ------------
 
-* The partition's whole run in ``make signoff`` on 8c97f31 gives SIGNOFF PASS with 28 checks
-  passed, +15.4 ps of setup and +6.9 ps of hold slack. The top's whole run there
-  (``runs/final_closure.rst``) gives SIGNOFF FAIL: 25 checks pass (+19.7 ps setup, +3.7 ps
-  hold, 2.03% IR drop), and clocks, sdc, constrained and exceptions were not judged because
-  sign-off's audit of the ports did not finish within 180 minutes. They stand in
-  ``signoff/pending``, and the top is not signed off.
+* Both levels are signed off on the final layout, in the whole runs inside ``make signoff`` on
+  a clean clone of 2fc046b (``runs/final_closure.rst``, Both levels signed off): the partition
+  with SIGNOFF PASS, 28 checks, +15.4 ps of setup and +6.9 ps of hold slack; the top with
+  SIGNOFF PASS, 29 checks, +19.7 ps of setup, +3.7 ps of hold and 2.03% IR drop. The hold
+  margin at the top is small: its worst path is a scan hop into a record-slice register of
+  ``g_channel[1]`` at FF.
 * The DRC decks check a sample of windows, 80 of the partition's 400 in its whole run on
   313fbec, and 542 of the die's 2,709 at the top in the top's whole run on 313fbec
   (``runs/final_closure.rst`` says where they lie). Windows not drawn are not checked.

@@ -411,3 +411,90 @@ The partition's release run, ``signoff run signoff/dipper_channel.toml --release
 9582a49 in the same clone (the same partition GDS), took 20 minutes and ended with
 ``SIGNOFF PASS dipper_channel: 29 passed``; its record check compared 18 figures with
 ``runs/signoff.csv`` and passed. The top's release run has not been made.
+
+Both levels signed off
+----------------------
+
+``make signoff SIGNOFF_JOBS=14`` ran from a clean clone of 2fc046b, with ``build/`` empty at
+the start, on a machine that ran nothing else. 2fc046b differs from 8c97f31 only in
+``signoff/dipper_siel.toml`` (``patience = 5``), ``signoff/pending`` (the four audit rows taken
+out), the README and the run record. The rebuild gave the final layout's bytes again: partition
+GDS ``a3806050...``, top DEF ``01bbd99f...`` and top GDS ``ced86088...``. The runner's summary,
+244 minutes 31 seconds in all:
+
+================================  ========  ===================================================
+Step                              Time      Result
+================================  ========  ===================================================
+channel-final                     2:01      PASS
+channel-netlist                   0:01      PASS
+channel-views                     0:17      PASS
+top-final                         2:52      PASS
+top-netlist                       0:01      PASS
+signoff-channel                   15:27     SIGNOFF PASS dipper_channel: 28 passed
+signoff-top                       200:14    SIGNOFF PASS dipper_siel: 29 passed
+netlist-ci                        0:49      PASS: scan shift through all 20 chains of the
+                                            top and 4 of the partition, four-state reset
+flat-timing                       1:17      PASS: func SS setup +11.6 ps, FF hold +4.3 ps;
+                                            shift SS setup +434.5 ps, hold +20.2 ps
+check-flow                        0:01      PASS: SLVT 15.4% partition, 26.2% top; router
+                                            markers 0; 536 notch markers on their ``tool:``
+                                            row
+floorplan-final                   2:03      PASS: partition 62.3% (58 to 66%), top 25.7%
+port-skew                         0:09      PASS: worst 19.3 ps SS, 12.5 TT, 9.8 FF (aim 25)
+unit-tests                        0:01      PASS: window fetch 5 cycles with the write stream
+                                            on the same banks (bound 5)
+equivalence-channel               6:46      PASS: EQUIVALENT in 405 s
+equivalence-top                   0:20      PASS: EQUIVALENT in 19 s
+handoff                           1:10      PASS
+check-views                       11:01     PASS at SS and FF: setup from the views +15.0
+                                            ps at SS against the flow's +11.6, hold equal;
+                                            FF equal
+================================  ========  ===================================================
+
+The top's verdict, as the run printed it (excerpt):
+
+.. code-block:: text
+
+    PASS  routing      6 of 6 items passed, 11168 s
+    PASS  exceptions   3 of 3 items passed, 11943 s
+    PASS  constrained  19 of 19 items passed, 11943 s
+    PASS  clocks       16 of 16 items passed, 11943 s
+    PASS  sdc          21 of 21 items passed, 11943 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dipper_siel: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The port audit ran in ``func`` and ``shift`` at SS side by side from 03:00: ``shift`` finished
+after 155 minutes and ``func`` after 174, within the 300 minutes of ``patience = 5``. The top's
+figures against the earlier runs:
+
+===============================  ========================  ========================
+Figure (sign-off)                8c97f31 (same layout)     2fc046b
+===============================  ========================  ========================
+verdict                          FAIL: 25 passed, 4 not    PASS: 29 passed
+                                 judged (audit time-out)
+setup, func SS                   +19.7 ps                  +19.7 ps
+hold, func FF                    +3.7 ps                   +3.7 ps
+setup, shift SS                  +440.9 ps                 +440.9 ps
+port skew ``clk`` SS, TT, FF     not judged                18.4, 11.7, 10.7 ps
+                                                           (window 35.7)
+port skew ``reg_clk`` SS         not judged                4.3 ps
+sdc, constrained, exceptions     not judged                21 of 21, 19 of 19, 3 of 3
+timed endpoints                  not judged                35,530, 364 under 8
+                                                           exceptions
+IR drop VDD, VSS                 2.03%, 1.92%              2.03%, 1.92%
+power (TT, six tests)            384.7 mW                  384.7 mW
+DRC windows                      542 of 2,709, 0 markers   542 of 2,709, 0 markers
+coverage lines, branches         99.5%, 99.3%              99.5%, 99.3%
+mutants all, control             27 of 30, 20 of 20        27 of 30, 20 of 20
+===============================  ========================  ========================
+
+The worst ``clk`` port register in sign-off's figure is
+``g_channel[2].u_rec_gate.beat_data[7]`` at SS, 18.4 ps early (the flow's ``make port-skew``
+puts the same register 19.3 ps early, reading arrival midway between early and late), and
+``u_output.u_skid.in_ready`` at TT and FF. The partition's run gave the same figures as on
+8c97f31 (+15.4 ps setup, +6.9 ps hold, 83.9 mW, 0.29% and 0.31% IR drop, port skew 7.3 ps at
+SS). Both runs wrote ``runs/signoff.csv`` with ``--record``: the partition's rows are
+unchanged, and the top's gain the four figures of the audit (``timed_endpoints``,
+``exceptions``, ``excepted_endpoints``, ``max_delays_ns``), committed in b7762d3.

@@ -62,6 +62,12 @@ signoff, clean clone                                                            
                                                                                                                   constrained,
                                                                                                                   exceptions not
                                                                                                                   judged
+partition whole sign-off in  2fc046b      GDS             +15.4     0          +6.9 ps   0           0 in 80 of   SIGNOFF PASS, 28
+make signoff, clean clone                                                                            400 windows  checks
+top whole sign-off in make   2fc046b      GDS             +19.7     0          +3.7 ps   0           0 in 542 of  SIGNOFF PASS, 29
+signoff, clean clone                                                                                 2,709        checks; port skew
+                                                                                                     windows      18.4 ps SS, 11.7
+                                                                                                                  TT, 10.7 FF
 ===========================  ===========  ==============  ========  =========  ========  ==========  ===========  ====================
 
 Records
