@@ -498,3 +498,24 @@ puts the same register 19.3 ps early, reading arrival midway between early and l
 SS). Both runs wrote ``runs/signoff.csv`` with ``--record``: the partition's rows are
 unchanged, and the top's gain the four figures of the audit (``timed_endpoints``,
 ``exceptions``, ``excepted_endpoints``, ``max_delays_ns``), committed in b7762d3.
+
+Release runs
+------------
+
+``signoff run signoff/dipper_siel.toml --release -j 14 --out build/signoff/top-release`` ran in
+the same clone after ``make signoff``, on b7762d3 (2fc046b with the record that run wrote, the
+same layout), from 06:18 to 09:29, 191 minutes; ``make ci`` shared the machine at low priority
+for its first 20 minutes of the port audit. Its last lines:
+
+.. code-block:: text
+
+    PASS  clocks       16 of 16 items passed, 11452 s
+    PASS  sdc          21 of 21 items passed, 11452 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS dipper_siel: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its record check compared 22 figures with ``runs/signoff.csv`` and passed. With the partition's
+release run on 9582a49 (SIGNOFF PASS, 29 checks, the same partition GDS), both levels pass
+their release runs, and the README marks b7762d3 as release 1.0.
