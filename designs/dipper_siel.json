@@ -30,6 +30,7 @@
     "rtl/dipper_reset_pipe.sv",
     "rtl/dipper_reset_sync.sv",
     "rtl/dipper_result_queue.sv",
+    "rtl/dipper_revision.sv",
     "rtl/dipper_rf_128x64.sv",
     "rtl/dipper_siel.sv",
     "rtl/dipper_skid_buffer.sv",

@@ -18,6 +18,7 @@ module dipper_config import dipper_pkg::*; (
   input  logic [3:0]                  link_done,
   input  logic [3:0][31:0]            link_rdata,
   input  logic [3:0]                  link_reported,
+  input  logic [3:0]                  revision,
   output logic                        start,
   output logic [3:0]                  channel_mask,
   output logic [3:0][3:0]             discard_count,
@@ -60,7 +61,7 @@ module dipper_config import dipper_pkg::*; (
     if (top_region) begin
       case (cmd_addr[7:0])
         REG_ID[7:0]: top_rdata = ID_VALUE;
-        REG_INFO[7:0]: top_rdata = {24'h0, 4'(CHANNELS), 4'(LANES)};
+        REG_INFO[7:0]: top_rdata = {20'h0, revision, 4'(CHANNELS), 4'(LANES)};
         REG_CONTROL[7:0]: top_rdata = {12'h0, control};
         REG_STATUS[7:0]: top_rdata = {26'h0, refused, link_reported, running};
         REG_DESKEW0[7:0]: top_rdata = {4'h0, deskew[0]};

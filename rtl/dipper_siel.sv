@@ -186,6 +186,13 @@ module dipper_siel import dipper_pkg::*; #(
     .cmd_rdata      (cmd_rdata)
   );
 
+  // layout revision, read in INFO[11:8]
+  logic [3:0] revision;
+
+  dipper_revision u_revision (
+    .revision (revision)
+  );
+
   // registers and channel accesses
   dipper_config u_config (
     .clk           (clk),
@@ -205,6 +212,7 @@ module dipper_siel import dipper_pkg::*; #(
     .link_done     (link_done),
     .link_rdata    (link_rdata),
     .link_reported (link_reported),
+    .revision      (revision),
     .start         (start),
     .channel_mask  (channel_mask),
     .discard_count (discard_count),
