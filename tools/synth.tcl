@@ -65,6 +65,12 @@ set clock_gates [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 puts "synth: [llength $clock_gates] clock gates kept"
 set_dont_touch $clock_gates
 
+# Keep both tie cells of every layout revision bit, the unread one too, so that a metal-only
+# change can move the bit.
+set revision_ties [get_cells -hierarchical -filter {ref_name =~ TIE*}]
+puts "synth: [llength $revision_ties] revision tie cells kept"
+set_dont_touch $revision_ties
+
 synthesize
 report_results
 report_results > $out_dir/results.txt
