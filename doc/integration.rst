@@ -5,7 +5,7 @@ Dipper-SIEL is delivered as one hardened top, ``dipper_siel``, an L-shaped block
 627.588 x 426.06 um that contains four copies of the hardened channel partition
 ``dipper_channel`` (197.1 x 197.1 um) and eight register files. This guide gives what the chip
 around it must provide and what the block assumes: the hand-off views, clocks, resets, scan,
-ports, power and memories.
+ports, power, memories and the layout revision.
 
 The final layout of both levels is the one built at commit c88b261 (partition GDS sha256
 a3806050..., top DEF 0c3f5170..., top GDS 210e0d6a...). Later commits change only tests,
@@ -341,6 +341,38 @@ found, when a shape has no Liberty, when a LEF does not define the memory it is 
 when power groups remain in a copy. ``check`` refuses a netlist that instances the withdrawn
 shape or any memory not on the list, a netlist that it can't read, and a list without
 memories. ``make test-macro-list`` shows it refusing ``tests/cases/withdrawn_macro.v``.
+
+Layout revision
+---------------
+
+``INFO`` bits 11:8 read the layout revision, and :doc:`interface` gives its value in each
+release. Instance ``u_revision`` at the top drives it, and each bit b has a pair of tie cells
+of its own, placed next to each other.
+
+======================================  ========================  =====================
+Instance                                Cell                      Drives bit b when
+======================================  ========================  =====================
+``u_revision.g_bit[b].u_tie_high``      ``TIEHIx1_ASAP7_75t_L``   the bit is 1
+``u_revision.g_bit[b].u_tie_low``       ``TIELOx1_ASAP7_75t_L``   the bit is 0
+======================================  ========================  =====================
+
+Both cells of every pair carry ``dont_touch`` through synthesis and layout, so the cell that
+drives nothing stays in the netlist and in the layout. To move bit b to the other value in a
+metal-only change, you do the following.
+
+1. Disconnect the bit's net from the output of the tie cell that drives it now.
+2. Connect the net to the output of the other cell of the same pair.
+3. Leave the base layers as they are. The rewiring uses metal and vias only.
+
+``INFO`` then reads the new revision. Going from 1 to 2, for example, moves bit 0 to its
+tie-low cell and bit 1 to its tie-high cell. The top testbench compares the whole of ``INFO``
+with the revision it expects (``LAYOUT_REVISION`` in ``tb/dipper_siel_tb.sv``), so you raise
+that value in the same change.
+
+Release 1.1 is an ECO on the routed layout of release 1.0 (commit b7762d3). The ECO added
+clusters of spare cells at both levels, named ``spare_*``, for later metal-only fixes.
+Each cluster holds NAND2, NOR2, AOI22, OAI22, MUX2 and XOR2 gates, inverters, buffers and two
+plain flops without scan.
 
 Known limits
 ------------

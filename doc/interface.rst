@@ -124,7 +124,8 @@ Top registers
 Address  Name         Type   Fields                                                  Reset
 =======  ===========  =====  ======================================================  ========
 0x0000   ID           R      identification, 0x5349_454C                             constant
-0x0001   INFO         R      bits 3:0 ``LANES``, bits 7:4 channels (4)               constant
+0x0001   INFO         R      bits 3:0 ``LANES``, bits 7:4 channels (4), bits 11:8    constant
+                             layout revision (1 in release 1.1), bits 31:12 zero
 0x0002   CONTROL      RW     bits 3:0 channel in use (bit C for channel C); bits     0
                              4C+7:4C+4 discard count of channel C (0 to 15).
                              A write while stopped starts the block.
@@ -139,6 +140,12 @@ Address  Name         Type   Fields                                             
 A write to ``CONTROL`` while the block is running is ignored and sets STATUS bit 5. The block
 runs from the first ``CONTROL`` write after a core reset until the next core reset. Reading
 ``CONTROL`` returns the value last written while stopped.
+
+The layout revision in ``INFO`` tells you which layout of the block you are talking to. Release
+1.0 reads 0 there. Each bit has a tie-high and a tie-low cell of its own, placed side by side,
+and only one of the two drives it. A metal-only change moves a bit to the other value by wiring
+it to the other cell of its pair, so a later release can raise the revision without touching
+the base layers. :doc:`integration` gives the instances and the steps.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~

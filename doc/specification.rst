@@ -262,6 +262,14 @@ acknowledge. The configuration unit decodes top registers itself and passes chan
 over each channel's configuration link, one access at a time. A broadcast write goes to all
 four channels and is acknowledged when all four have answered.
 
+Layout revision
+~~~~~~~~~~~~~~~
+
+``INFO`` bits 11:8 hold the layout revision, which tells you which layout of the block answers.
+It comes from ``dipper_revision`` (instance ``u_revision``), which drives each bit from a tie
+cell of a tie-high and tie-low pair, so that a metal-only release can change it. The value of
+each release is in :doc:`interface`, and the way to change a bit is in :doc:`integration`.
+
 Record gates
 ~~~~~~~~~~~~
 
@@ -360,11 +368,12 @@ drop limit of 3% a rail is shared as 0.5% in the partition and 2.5% at the top.
 RTL freeze
 ----------
 
-The RTL is frozen. Its last change resets the output skid buffer's last flag, so that
-``edge_tlast`` is known from reset on. A later change to the RTL needs a reason from a report,
-a review or a failing test. The partition's outline (197.1 x 197.1 um), its four places at the
-top and the top's L-shaped outline (627.588 x 426.06 um with a 313.794 x 213.03 um notch) are
-fixed with it, as :doc:`floorplan` gives them.
+The RTL is frozen. Its last change before release 1.0 resets the output skid buffer's last
+flag, so that ``edge_tlast`` is known from reset on. Release 1.1 adds the layout revision
+(above) as an ECO on the routed layout of release 1.0. A later change to the RTL needs a reason
+from a report, a review or a failing test. The partition's outline (197.1 x 197.1 um), its four
+places at the top and the top's L-shaped outline (627.588 x 426.06 um with a 313.794 x 213.03 um
+notch) are fixed with it, as :doc:`floorplan` gives them.
 
 Resets
 ------

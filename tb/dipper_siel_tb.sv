@@ -27,6 +27,8 @@ module dipper_siel_tb;
   localparam int LOCKSTEP_BEATS = 96;
   localparam real REG_PERIOD_NS = 10.0;
   localparam logic [31:0] SET_END = 32'h8000_0000;
+  localparam logic [3:0] LAYOUT_REVISION = 4'd1;
+  localparam logic [31:0] INFO_VALUE = {20'd0, LAYOUT_REVISION, 4'd4, 4'(LANES)};
 
   real period_ns;
   string test;
@@ -1008,7 +1010,9 @@ module dipper_siel_tb;
     reg_rst_n = 1;
     wait_started();
     expect_reg(REG_ID, '1, ID_VALUE, "ID");
-    expect_reg(REG_INFO, 32'hFF, {24'd0, 4'd4, 4'(LANES)}, "INFO");
+    // check INFO whole, layout revision included
+    expect_reg(REG_INFO, '1, INFO_VALUE, "INFO");
+    $display("bench: INFO checked against %h, layout revision %0d", INFO_VALUE, LAYOUT_REVISION);
     expect_reg(REG_STATUS, 32'h3F, status_value(), "STATUS");
     expect_reg(REG_CONTROL, '1, '0, "CONTROL");
     load_coefficients();
@@ -1554,8 +1558,9 @@ module dipper_siel_tb;
     repeat (2) @(negedge reg_clk);
     #3.1;
     reg_reset_cycle(REG_INFO, data);
-    if (data[7:0] !== {4'd4, 4'(LANES)}) begin
-      fail($sformatf("INFO after the register-port reset reads %h", data));
+    if (data !== INFO_VALUE) begin
+      fail($sformatf("INFO after the register-port reset reads %h, expected %h", data,
+                     INFO_VALUE));
     end
 
     // A slow coefficient write in the core when the reset comes. Phase 63's word is staged
