@@ -8,6 +8,12 @@ SHELL := /bin/bash
 BUILD := build
 MACRO_LIST := $(BUILD)/macros/macros.tsv
 
+# release 1.0, rebuilt from its own commit (flow/release.mk)
+RELEASE_1_0_COMMIT := b7762d3a68d3bacee4205c35418e83b44195e0a6
+RELEASE_1_0 := $(BUILD)/release-1.0
+RELEASE_1_0_SRC := $(RELEASE_1_0)/src
+RELEASE_1_0_BUILD := $(RELEASE_1_0_SRC)/build
+
 include tools/tools.mk
 
 # RTL files as the design descriptions list them
@@ -114,7 +120,9 @@ $(CHANNEL)/8_detail_route.odb: $(CHANNEL)/7_global_route.odb flow/detail_route.t
 $(CHANNEL)/8_eco_timing.odb: $(CHANNEL)/8_detail_route.odb flow/eco_timing.tcl $(ROUTE_INPUTS)
 	$(ROUTE_ENV) $(call layout_stage,flow/eco_timing.tcl,$(CHANNEL)/8_eco_timing.log)
 
-$(CHANNEL)/final.odb $(CHANNEL)/final.def $(CHANNEL)/final.spef &: $(CHANNEL)/8_eco_timing.odb flow/finish.tcl $(ROUTE_INPUTS)
+# Release 1.1 is an ECO on the routed partition of release 1.0 (eco/eco.mk): fill and the final
+# checks follow its timing round.
+$(CHANNEL)/final.odb $(CHANNEL)/final.def $(CHANNEL)/final.spef &: $(CHANNEL)/11_eco_timing.odb flow/finish.tcl $(ROUTE_INPUTS)
 	$(ROUTE_ENV) $(call layout_stage,flow/finish.tcl,$(CHANNEL)/9_finish.log)
 
 # Stream the GDS with KLayout and the platform's layer map. The memories have no layout in the
@@ -155,8 +163,13 @@ $(CHANNEL)/dipper_channel_placed.png: $(CHANNEL)/5_detail_place.odb flow/layout_
 channel-picture: $(CHANNEL)/dipper_channel_placed.png
 
 # floorplan and scan targets on the placed partition
-check-floorplan: $(CHANNEL)/5_detail_place.def
-	tclsh scripts/check_floorplan.tcl dipper_channel $(CHANNEL)/5_detail_place.def
+# The placed partition that the checks read is release 1.0's, from which the ECO of release 1.1
+# starts. PLACED_CHANNEL=$(CHANNEL)/5_detail_place.def checks a new implementation.
+PLACED_CHANNEL ?= $(RELEASE_1_0_BUILD)/dipper_channel/5_detail_place.def
+$(RELEASE_1_0_BUILD)/%.def: $(RELEASE_1_0)/sums.ok ;
+
+check-floorplan: $(PLACED_CHANNEL)
+	tclsh scripts/check_floorplan.tcl dipper_channel $(PLACED_CHANNEL)
 
 test-check-floorplan: $(MACRO_LIST)
 	mkdir -p $(BUILD)/flow-scratch
@@ -165,10 +178,10 @@ test-check-floorplan: $(MACRO_LIST)
 	@echo "floorplan check refused tests/cases/bad_floorplan.def as it should"
 
 # what CI runs on the flow, through routing, fill and GDS
-flow-ci: test-macro-list test-check-floorplan channel-place check-floorplan early-channel channel-final
+flow-ci: test-macro-list test-check-floorplan test-release-1.0-sums release-1.0 check-floorplan early-channel channel-final
 
 # constraints and taps before routing
-early-channel: $(CHANNEL)/5_detail_place.def
+early-channel: $(PLACED_CHANNEL)
 	signoff run signoff/dipper_channel.toml --early $<
 
 # ---------------------------------------------------------------------------
@@ -256,7 +269,8 @@ $(TOP)/8_eco.odb: $(TOP)/8_detail_route.odb flow/eco.tcl $(TOP_ROUTE_INPUTS)
 $(TOP)/8_eco_timing.odb: $(TOP)/8_eco.odb flow/eco_timing.tcl $(TOP_ROUTE_INPUTS)
 	$(TOP_ROUTE_ENV) $(call layout_stage,flow/eco_timing.tcl,$(TOP)/8_eco_timing.log)
 
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: $(TOP)/8_eco_timing.odb flow/finish.tcl $(TOP_ROUTE_INPUTS)
+# Release 1.1 is an ECO on the routed top of release 1.0 (eco/eco.mk).
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: $(TOP)/11_eco_timing.odb flow/finish.tcl $(TOP_ROUTE_INPUTS)
 	$(TOP_ROUTE_ENV) $(call layout_stage,flow/finish.tcl,$(TOP)/9_finish.log)
 
 # Stream the top with the partition's own GDS in place of its abstract, by a script of our
@@ -347,8 +361,9 @@ $(TOP)/dipper_siel_placed.png: $(TOP)/5_detail_place.odb flow/layout_picture.tcl
 top-picture: $(TOP)/dipper_siel_placed.png
 
 # floorplan and scan targets on the placed top, and a faulty top that the check must refuse
-check-floorplan-top: $(TOP)/5_detail_place.def $(VIEWS)/dipper_channel.lef
-	tclsh scripts/check_floorplan.tcl dipper_siel $(TOP)/5_detail_place.def
+PLACED_TOP ?= $(RELEASE_1_0_BUILD)/dipper_siel/5_detail_place.def
+check-floorplan-top: $(PLACED_TOP) $(VIEWS)/dipper_channel.lef
+	tclsh scripts/check_floorplan.tcl dipper_siel $(PLACED_TOP)
 
 test-check-floorplan-top: $(MACRO_LIST) $(VIEWS)/dipper_channel.lef
 	mkdir -p $(BUILD)/flow-scratch
@@ -358,11 +373,11 @@ test-check-floorplan-top: $(MACRO_LIST) $(VIEWS)/dipper_channel.lef
 	@echo "floorplan check refused tests/cases/bad_top_floorplan.def as it should"
 
 # constraints and taps of the placed top
-early-top: $(TOP)/5_detail_place.def $(CHANNEL_VIEWS)
+early-top: $(PLACED_TOP) $(CHANNEL_VIEWS)
 	signoff run signoff/dipper_siel.toml --early $<
 
 # what CI runs on the top after the partition, through routing, fill and GDS
-flow-ci-top: flow-ci channel-views top-place test-check-floorplan-top check-floorplan-top early-top \
+flow-ci-top: flow-ci channel-views test-check-floorplan-top check-floorplan-top early-top \
              top-final test-bump-sources check-bump-sources
 
 # ---------------------------------------------------------------------------
@@ -457,3 +472,4 @@ include flow/flat.mk
 include tools/equivalence.mk
 include flow/handoff.mk
 include flow/release.mk
+include eco/eco.mk

@@ -83,7 +83,7 @@ set scan_chains 4
 set scan_enable scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
-set scan_exclude {}
+set scan_exclude {spare_*}
 
 # placement
 set place_density 0.70
@@ -112,7 +112,6 @@ set hold_margin 8.0
 set eco_timing_from 8_detail_route
 set eco_setup_margin 5.0
 set eco_hold_margin 4.0
-set finish_stage 8_eco_timing
 
 # Routing: M2 to M6, clocks from M4. The kit's 25% cut of global routing capacity is eased
 # to 10% on M6, because without that a few gcells along the west pin edge of the east banks
@@ -127,3 +126,24 @@ set filler_masters {}
 foreach vt {L R SL} {
     lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# ECO: spare clusters beside each lane, the window fetch, the detect and the formatter, about
+# 1% of the cells. Their flops hang on leaves that drive no port register.
+set spare_sites {
+    {lane0 {g_lane\[0\].u_lane.*}}
+    {lane1 {g_lane\[1\].u_lane.*}}
+    {lane2 {g_lane\[2\].u_lane.*}}
+    {fetch {u_fetch.*}}
+    {detect {u_detect.*}}
+    {format {u_format.*}}
+}
+set spare_share 0.01
+set spare_clock_exclude {clk rst_n scan_en}
+
+# The ECO's timing round repairs hold misses alone. A margin just below zero keeps the repair
+# from padding the ends that already meet hold, which at zero took 580 buffers in the
+# partition for no miss.
+set eco_round_hold_margin -0.001
+
+# Release 1.1 finishes from the ECO's timing round on the release 1.0 layout.
+set finish_stage 11_eco_timing

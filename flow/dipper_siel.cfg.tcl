@@ -148,7 +148,7 @@ set scan_first_chain 16
 set scan_enable scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
-set scan_exclude {*_sync.stage1*}
+set scan_exclude {*_sync.stage1* spare_*}
 set scan_splice_clock reg_clk
 set scan_lockup_master DLLx1_ASAP7_75t_R
 
@@ -265,10 +265,34 @@ set eco_port_branch_aim [list clk 20.0 {clk reg_clk rst_n reg_rst_n scan_en test
 # buffer of their own, fed from their leaf, in both ECOs.
 set eco_port_delay_aim [list clk 20.0 {clk reg_clk rst_n reg_rst_n scan_en test_mode}]
 set eco_hold_margin 4.0
-set finish_stage 8_eco_timing
 
 # finish: fill of each threshold voltage
 set filler_masters {}
 foreach vt {L R SL} {
     lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# ECO: the revision patch, and spare clusters beside the merge, the result queue, the deskew,
+# the register port and each record slice, about 1% of the top's cells. Their flops hang on
+# leaves that drive no port register.
+set eco_patch eco/revision_patch.tcl
+set spare_sites {
+    {merge {u_merge.*}}
+    {queue {u_queue.*}}
+    {deskew {u_merge.g_input\[*\].u_deskew.*}}
+    {reg_port {u_reg_port.*}}
+    {slice0 {g_channel\[0\].u_rec_slice.*}}
+    {slice1 {g_channel\[1\].u_rec_slice.*}}
+    {slice2 {g_channel\[2\].u_rec_slice.*}}
+    {slice3 {g_channel\[3\].u_rec_slice.*}}
+}
+set spare_share 0.01
+set spare_clock_exclude {clk reg_clk rst_n reg_rst_n scan_en test_mode}
+
+# The ECO's timing round repairs hold misses alone. A margin just below zero keeps the repair
+# from padding the ends that already meet hold, which at zero took 580 buffers in the
+# partition for no miss.
+set eco_round_hold_margin -0.001
+
+# Release 1.1 finishes from the ECO's timing round on the release 1.0 layout.
+set finish_stage 11_eco_timing

@@ -26,3 +26,37 @@ test-release:
 	grep -qE "^release:   missing-target +FAIL, exit 2$$" $(RELEASE)-test/runner.log
 	grep -qx "release: 2 passed, 3 failed" $(RELEASE)-test/runner.log
 	@echo "release runner counted the failed, unrunnable and skipped steps as it should"
+
+# ---------------------------------------------------------------------------
+# Release 1.0, rebuilt from its own commit
+# ---------------------------------------------------------------------------
+
+# Release 1.0 is commit b7762d3. Its files are taken from git into build/release-1.0/src and
+# built there by their own Makefile, so that nothing of a later commit enters the layout; the
+# result must have the sha256 sums that release 1.0 recorded. The ECO of release 1.1 starts
+# from the databases of this build. A clone that lacks the commit (a shallow one) fetches it
+# from its remote first, and the command fails when it cannot.
+# The commit and folders are set in the Makefile.
+
+.PHONY: release-1.0 test-release-1.0-sums
+release-1.0: $(RELEASE_1_0)/sums.ok
+
+$(RELEASE_1_0_SRC)/Makefile:
+	git cat-file -e $(RELEASE_1_0_COMMIT)^{commit} 2>/dev/null || git fetch --depth=1 origin $(RELEASE_1_0_COMMIT)
+	git cat-file -e $(RELEASE_1_0_COMMIT)^{commit}
+	rm -rf $(RELEASE_1_0_SRC) && mkdir -p $(RELEASE_1_0_SRC)
+	git archive $(RELEASE_1_0_COMMIT) | tar -x -C $(RELEASE_1_0_SRC)
+
+$(RELEASE_1_0)/sums.ok: $(RELEASE_1_0_SRC)/Makefile flow/release_1_0.sha256
+	$(MAKE) -C $(RELEASE_1_0_SRC) channel-final top-final
+	cd $(RELEASE_1_0_SRC) && sha256sum -c $(CURDIR)/flow/release_1_0.sha256
+	touch $@
+
+# The sum check must refuse a file that differs from the record.
+test-release-1.0-sums:
+	mkdir -p $(BUILD)/flow-scratch/sums/build/dipper_channel $(BUILD)/flow-scratch/sums/build/dipper_siel
+	echo changed > $(BUILD)/flow-scratch/sums/build/dipper_channel/final.gds
+	echo changed > $(BUILD)/flow-scratch/sums/build/dipper_siel/final.def
+	echo changed > $(BUILD)/flow-scratch/sums/build/dipper_siel/final.gds
+	! (cd $(BUILD)/flow-scratch/sums && sha256sum -c $(CURDIR)/flow/release_1_0.sha256)
+	@echo "release 1.0 sum check refused changed files as it should"

@@ -631,7 +631,7 @@ if {[llength $lengths] == $scan_chains} {
     } elseif {$spread > 1} {
         fail "chain lengths $lengths differ by $spread"
     } else {
-        set kept [expr {[llength $scan_exclude] ? ", [llength [lsearch -all -inline -glob [dict values $masters] DFFHQN*]] synchronizer first stages kept out" : ""}]
+        set kept [expr {[llength $scan_exclude] ? ", [llength [lsearch -all -inline -glob [dict values $masters] DFFHQN*]] plain flops kept out by name" : ""}]
         pass "$scan_chains chains of $lengths flops hold all $scan_flops scan flops, $lockups lockup latches$kept"
     }
 }

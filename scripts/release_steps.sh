@@ -10,7 +10,8 @@ step_timeout=${RELEASE_STEP_TIMEOUT:-21600}
 # NAME|STEPS IT NEEDS|COMMAND, in the order they run. RELEASE_STEPS may give another table,
 # and RELEASE_ONLY the names of the steps to run.
 read -r -d '' default_steps <<EOF
-channel-final||$make_command channel-final
+release-1.0||$make_command release-1.0
+channel-final|release-1.0|$make_command channel-final
 channel-netlist|channel-final|$make_command build/dipper_channel/final.v
 channel-views|channel-final|$make_command channel-views
 top-final|channel-views|$make_command top-final

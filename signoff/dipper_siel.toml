@@ -106,3 +106,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Release 1.1 is an ECO on the routed top of release 1.0 (commit b7762d3), which make
+# release-1.0 rebuilds. Its database before fill is the start: the ECO adds the revision
+# patch and spare clusters and reroutes the nets that reach them.
+[frozen]
+start = "build/release-1.0/src/build/dipper_siel/8_eco_timing.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_*_flop_*"]
+reason = "the spare flops are new sinks of the clock tree, each clocked from the nearest ungated leaf that drives no port register, so that their clock pins are timed"

@@ -1,0 +1,73 @@
+Release 1.1: the layout revision as an ECO on release 1.0
+=========================================================
+
+Release 1.1 adds the layout revision to ``INFO`` bits 11:8 and spare cell clusters at both
+levels. It is an ECO on the routed databases of release 1.0 (commit b7762d3), not a new
+implementation: ports, pins, outline, every 1.0 cell and the clock tree stay where they were.
+
+Rebuilding release 1.0
+----------------------
+
+``make release-1.0`` takes the files of b7762d3 from git into ``build/release-1.0/src``, builds
+both levels there with that commit's own Makefile and checks the result against
+``flow/release_1_0.sha256``. The first build on this machine gave the recorded bytes:
+
+::
+
+    a38060506b19...  build/dipper_channel/final.gds
+    01bbd99f2d9f...  build/dipper_siel/final.def
+    ced86088c795...  build/dipper_siel/final.gds
+
+Each level's ECO starts from that build's ``8_eco_timing.odb``, the database before fill, and
+sign-off's ``frozen`` check compares with the DEF written beside it.
+
+The patch
+---------
+
+The ECO is two stages a level, ``eco/change.tcl`` and ``eco/timing.tcl``, and the finish stage
+of the flow (fill, final checks). The change stage removes fill (none is in the start), applies
+the level's functional patch, adds the spare clusters, legalizes with every 1.0 cell LOCKED,
+takes the wires off the nets whose pins changed and routes them again incrementally. The timing
+round repairs setup to the constraints alone and hold misses alone, with every 1.0 cell and
+every spare held (``dont_touch``), and without the port-register clock moves of the 1.0 flow.
+
+The top's patch (``eco/revision_patch.tcl``) is written on the fan-in cones of
+``u_config.cmd_rdata[11:8]``. INFO's bits 11:8 read 0 in 1.0, so each register's new next
+state is its old one ORed with the revision bit on an accepted read of address 0x0001. The
+decode reads the QN outputs of ``u_reg_bridge.cmd_valid``, ``cmd_write`` and ``cmd_addr[15:0]``.
+
+==========================  ==============================================================
+Level                       Cells and nets
+==========================  ==============================================================
+top, patch                  19 cells: 5 AND4, NOR2 and AND2 for the INFO read decode, 4
+                            AO21 (one OR into each register's D), 8 tie cells
+                            (``u_revision.g_bit[b].u_tie_high`` and ``u_tie_low``); 14 new
+                            nets; the D pins of ``u_config.cmd_rdata[11:8]`` move to the new
+                            nets
+top, spares                 16 clusters of 30 cells, 480 cells (0.92% of 52,398)
+top, timing round           6 buffers on the QN nets of five command registers, and three
+                            decode cells moved from LVT to RVT, for two setup ends (below)
+top, total                  505 cells added, 0 removed, 0 resized, 0 moved; 164 nets
+                            rerouted (sign-off's ``frozen``)
+partition, spares           24 clusters of 30 cells, 720 cells (0.90% of 79,907)
+partition, timing round     nothing to repair
+partition, total            720 cells added, 0 removed, 0 resized, 0 moved; 133 nets
+                            rerouted (sign-off's ``frozen``)
+==========================  ==============================================================
+
+Each cluster holds 4 NAND2x1, 4 NOR2x1, 3 INVx1, 1 INVx2, 2 BUFx2, 2 BUFx4, 2 XOR2x1, 2
+AOI22x1, 2 OAI22x1 and 2 AO22x1, all LVT, with their inputs on four tie-low cells, and two
+plain DFFHQNx1 flops with their data tied. The kit has no 2:1 multiplexer cell, so the AO22x1
+with an inverter of the cluster on its select stands in for it. Each spare flop takes its
+clock from the nearest ungated leaf buffer that drives no port register, and the flops are
+listed in ``scan_exclude`` at both levels, so the floorplan check counts them as plain flops kept
+out of the chains (48 in the partition, 16 at the top beside its 20 synchronizer first stages).
+
+The change stage left the top at -11.9 ps of setup at SS. The worst paths ran from
+``u_reg_bridge.cmd_addr[9]`` and ``cmd_addr[6]`` to ``u_config.waiting[3]`` and
+``u_config.cmd_rdata[2]``: the decode's inputs put about 2 fF of pin and some wire on each
+command register's QN net, and those nets already fed the top's register decode through 1.0's
+hold buffers. The timing round buffered those QN nets (6 buffers, ``rebuffer28584`` to
+``rebuffer28589``; ``cmd_addr[9]`` now drives one BUFx6f, which drives its old loads and the
+decode) and moved three decode cells to RVT, which left +1.8 ps at SS in the flow's own
+reading.
