@@ -9,9 +9,11 @@ NETLIST_SIM_TIMEOUT ?= 600
 # make top-placed-netlist, then TOP_NETLIST=build/netlist-sim/top/placed.v.
 CHANNEL_NETLIST ?= $(BUILD)/dipper_channel/final.v
 TOP_NETLIST ?= $(BUILD)/dipper_siel/final.v
-CHANNEL_SCAN_CHAINS ?= $(BUILD)/dipper_channel/scan_chains.txt
-TOP_SCAN_CHAINS ?= $(BUILD)/dipper_siel/scan_chains.txt
-TOP_PLACED_DB ?= $(BUILD)/dipper_siel/5_detail_place.odb
+# The chains are those that the scan stitch of release 1.0 wrote, since the ECO of release 1.1
+# keeps them and adds only flops outside them.
+CHANNEL_SCAN_CHAINS ?= $(RELEASE_1_0_BUILD)/dipper_channel/scan_chains.txt
+TOP_SCAN_CHAINS ?= $(RELEASE_1_0_BUILD)/dipper_siel/scan_chains.txt
+TOP_PLACED_DB ?= $(RELEASE_1_0_BUILD)/dipper_siel/5_detail_place.odb
 
 SCAN_CHANNEL_RUN ?= $(NETLIST_SIM)/scan-channel
 SCAN_TOP_RUN ?= $(NETLIST_SIM)/scan-top
