@@ -1,4 +1,4 @@
-// Clock gate cell for unit tests
+// Kit cells for RTL simulation
 
 module ICGx2_ASAP7_75t_L (
   output logic GCLK,
@@ -17,5 +17,21 @@ module ICGx2_ASAP7_75t_L (
   end
 
   assign GCLK = CLK & enable_latched;
+
+endmodule
+
+module TIEHIx1_ASAP7_75t_L (
+  output logic H
+);
+
+  assign H = 1'b1;
+
+endmodule
+
+module TIELOx1_ASAP7_75t_L (
+  output logic L
+);
+
+  assign L = 1'b0;
 
 endmodule
