@@ -4,9 +4,10 @@ Design review
 The plan was reviewed against the requirements before any design work, by working concrete
 cases through it: area and pin counts against the floorplan, timing budgets across boundaries
 and corners, clock and power plans, and the design's own hazards. A second review of the plan
-added cases P1 to P6. Every fix below is in :doc:`specification` and :doc:`interface`. The
-last column names the testbench test, unit test, make target or run record that gives the
-evidence for each case.
+added cases P1 to P6, and a review of the release 1.1 ECO on the released layout added cases
+E1 to E5. The fixes of the R and P cases are in :doc:`specification` and :doc:`interface`, and
+those of the E cases in the ECO's scripts (``eco/``). The last column names the testbench test,
+unit test, make target or run record that gives the evidence for each case.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +113,32 @@ evidence for each case.
      - serious
      - The register side runs a flush handshake after its reset and forwards nothing until the core has finished the old access.
      - top ``reg_reset``, including the shortest reset behind a broadcast coefficient write with every lane busy
+
+   * - E1
+     - Spare flops with their clock tied low have unclocked clock pins, and their D, SI and SE become unconstrained endpoints, so the ``constrained`` check and the flow's setup check fail at both levels in both modes.
+     - serious
+     - Spare flops are plain flops clocked from the nearest ungated leaf buffer that drives no port register, with data tied (``eco/spares.tcl``).
+     - whole sign-off runs of both levels on the ECO layout, ``constrained`` in ``func`` and ``shift`` (``make signoff`` on a clean clone of 3c7feb4, ``runs/release_1_1.rst``)
+   * - E2
+     - Any added flop changes the clock tree's sinks, so ``frozen`` fails on the clock tree at both levels.
+     - serious
+     - The spare flops stand under the ``[frozen]`` table's ``except`` with that reason, and nothing else joins the tree.
+     - sign-off's ``frozen`` at both levels with cells_added and cells_moved in the run record (``runs/release_1_1.rst``)
+   * - E3
+     - Spare scan flops added after stitching sit on no chain, so the floorplan check and the chain trace fail.
+     - serious
+     - Spare flops are non-scan flops, listed in ``scan_exclude`` at both levels.
+     - ``make netlist-ci`` (scan shift through every chain) and ``make check-floorplan-final`` on the ECO layout
+   * - E4
+     - A diff of the 1.0 routed netlist against a new synthesis lists thousands of cells, since gate and net names differ and the routed netlist holds scan flops, tree and repair buffers.
+     - serious
+     - A readable patch on the fan-in cones of ``u_config.cmd_rdata[11:8]`` (``eco/revision_patch.tcl``), proved by sign-off's ``equiv`` against the new synthesis and ``rtl`` against the new RTL.
+     - sign-off's ``equiv`` and ``rtl`` at the top on the ECO layout; ``make equivalence-top``
+   * - E5
+     - The 1.0 ECO stages legalize with every cell movable, repair to a 20 ps setup margin and add leaf buffers for port registers, so ``frozen`` placement and clock tree fail at the top.
+     - serious
+     - The ECO's rounds lock every 1.0 cell around legalization, hold it against repair, repair to the constraints alone and make no port-register moves (``eco/timing.tcl``).
+     - sign-off's ``frozen`` and ``clocks`` at the top, and ``make port-skew``, on the ECO layout
 
 Also checked and found to hold: the corridor between chan0 and chan3 (about 260 signals
 against about 430 tracks on M4 and M6 in 12 um), the longest top path (chan2's edges to the

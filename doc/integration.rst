@@ -369,10 +369,47 @@ tie-low cell and bit 1 to its tie-high cell. The top testbench compares the whol
 with the revision it expects (``LAYOUT_REVISION`` in ``tb/dipper_siel_tb.sv``), so you raise
 that value in the same change.
 
-Release 1.1 is an ECO on the routed layout of release 1.0 (commit b7762d3). The ECO added
-clusters of spare cells at both levels, named ``spare_*``, for later metal-only fixes.
-Each cluster holds NAND2, NOR2, AOI22, OAI22, MUX2 and XOR2 gates, inverters, buffers and two
-plain flops without scan.
+Spare cells
+-----------
+
+Release 1.1 is an ECO on the routed layout of release 1.0 (commit b7762d3), and it added
+clusters of spare cells at both levels for later metal-only fixes. Each cluster of 30 cells
+holds 4 NAND2x1, 4 NOR2x1, 3 INVx1, 1 INVx2, 2 BUFx2, 2 BUFx4, 2 XOR2x1, 2 AOI22x1, 2 OAI22x1
+and 2 AO22x1, all LVT, with their inputs on four tie-low cells and their outputs open, and two
+plain DFFHQNx1 flops whose data is tied low. The kit has no 2:1 multiplexer cell, so you build
+one from an AO22x1 and an inverter of the cluster on the select. Each spare flop is clocked
+from the nearest ungated leaf buffer that drives no port register, so its clock pin is timed,
+and no spare flop is on a scan chain. Every spare cell carries ``dont_touch``. To use a spare,
+disconnect its inputs from their tie net and wire it in, with metal and vias only.
+
+The clusters lie beside the logic that they serve, four of them side by side at each site in
+the partition and two at the top. The places are the clusters' cell extents in the final DEF
+of the ECO (``make spare-pictures`` draws them, ``runs/dipper_channel_spares.png`` and
+``runs/dipper_siel_spares.png``).
+
+=========  ============================  ==================================  ===========================================
+Level      Clusters                      Place (um)                          Spare flops' clock leaves
+=========  ============================  ==================================  ===========================================
+partition  ``spare_lane0_0`` to ``_3``   x 30.5 to 47.2, y 116.9 to 122.3    ``clknet_leaf_30_clk``, ``69``, ``70``
+partition  ``spare_lane1_0`` to ``_3``   x 87.8 to 105.1, y 118.3 to 122.8   ``clknet_leaf_35_clk``
+partition  ``spare_lane2_0`` to ``_3``   x 147.8 to 165.3, y 120.4 to 126.4  ``clknet_leaf_37_clk``, ``38``, ``166``
+partition  ``spare_fetch_0`` to ``_3``   x 95.7 to 114.0, y 85.0 to 88.6     ``clknet_leaf_135_clk``, ``202``
+partition  ``spare_detect_0`` to ``_3``  x 121.2 to 138.3, y 18.6 to 24.0    ``clknet_leaf_23_clk``, ``133``
+partition  ``spare_format_0`` to ``_3``  x 65.0 to 80.2, y 31.9 to 34.6      ``clknet_leaf_78_clk``, ``175``, ``177``
+top        ``spare_merge_0``, ``_1``     x 77.9 to 87.0, y 153.4 to 158.0    ``clknet_leaf_141_clk``
+top        ``spare_queue_0``, ``_1``     x 25.9 to 32.2, y 120.2 to 127.4    ``clknet_leaf_21_clk``
+top        ``spare_deskew_0``, ``_1``    x 89.9 to 99.1, y 173.1 to 176.0    ``clknet_leaf_93_clk``, ``94``
+top        ``spare_reg_port_0``, ``_1``  x 5.8 to 11.0, y 246.2 to 255.4     ``clknet_leaf_15_clk``
+top        ``spare_slice0_0``, ``_1``    x 247.3 to 255.8, y 222.2 to 225.7  ``clknet_leaf_166_clk``
+top        ``spare_slice1_0``, ``_1``    x 377.6 to 387.3, y 221.4 to 224.6  ``clknet_leaf_9_clk``
+top        ``spare_slice2_0``, ``_1``    x 558.1 to 567.5, y 221.4 to 223.8  ``clknet_leaf_11_clk``
+top        ``spare_slice3_0``, ``_1``    x 244.1 to 252.0, y 10.5 to 14.0    ``clknet_leaf_108_clk`` and its late branch
+=========  ============================  ==================================  ===========================================
+
+The register port's clusters take ``clk`` like the others, from a leaf 34 to 38 um away. A fix
+in the register port's ``reg_clk`` logic that needs a flop must rewire a spare flop's clock pin
+as well. The partition holds 720 spare cells (0.90% of its 79,907 cells) and the top 480 (0.92%
+of 52,398), as the ECO's change stage counted them.
 
 Known limits
 ------------
