@@ -10,7 +10,7 @@ channel-eco: $(CHANNEL)/11_eco_timing.odb
 top-eco: $(TOP)/11_eco_timing.odb
 
 # partition: spare clusters, then a timing round
-$(CHANNEL)/10_eco_change.odb: $(RELEASE_1_0)/sums.ok eco/change.tcl $(ECO_INPUTS) $(ROUTE_INPUTS)
+$(CHANNEL)/10_eco_change.odb: $(RELEASE_1_0)/sums.ok $(MACRO_LIST) eco/change.tcl $(ECO_INPUTS) $(ROUTE_INPUTS)
 	mkdir -p $(CHANNEL)
 	$(ROUTE_ENV) ECO_START=$(ECO_START_CHANNEL) $(call layout_stage,eco/change.tcl,$(CHANNEL)/10_eco_change.log)
 
@@ -18,7 +18,7 @@ $(CHANNEL)/11_eco_timing.odb: $(CHANNEL)/10_eco_change.odb eco/timing.tcl $(ECO_
 	$(ROUTE_ENV) $(call layout_stage,eco/timing.tcl,$(CHANNEL)/11_eco_timing.log)
 
 # top: the revision patch and spare clusters, then a timing round, on the partition's new views
-$(TOP)/10_eco_change.odb: $(RELEASE_1_0)/sums.ok eco/change.tcl eco/revision_patch.tcl $(ECO_INPUTS) $(TOP_ROUTE_INPUTS)
+$(TOP)/10_eco_change.odb: $(RELEASE_1_0)/sums.ok $(MACRO_LIST) eco/change.tcl eco/revision_patch.tcl $(ECO_INPUTS) $(TOP_ROUTE_INPUTS)
 	mkdir -p $(TOP)
 	$(TOP_ROUTE_ENV) ECO_START=$(ECO_START_TOP) $(call layout_stage,eco/change.tcl,$(TOP)/10_eco_change.log)
 
