@@ -106,7 +106,8 @@ ROUTE_INPUTS := flow/corners.tcl flow/clock_balance.tcl flow/dipper_channel.cfg.
 
 channel-cts: $(CHANNEL)/6_cts.odb
 channel-route: $(CHANNEL)/8_detail_route.odb
-channel-final: $(CHANNEL)/final.gds $(CHANNEL)/dipper_channel_routed.png
+# The synthesis netlist is sign-off's reference for the routed one, so it comes with the layout.
+channel-final: $(CHANNEL)/final.gds $(CHANNEL)/dipper_channel_routed.png $(CHANNEL)/synth/dipper_channel.v
 
 $(CHANNEL)/6_cts.odb: $(CHANNEL)/5_detail_place.odb flow/cts.tcl $(ROUTE_INPUTS)
 	$(ROUTE_ENV) $(call layout_stage,flow/cts.tcl,$(CHANNEL)/6_cts.log)
@@ -250,7 +251,7 @@ TOP_ROUTE_INPUTS := flow/corners.tcl flow/clock_balance.tcl flow/dipper_siel.cfg
 top-cts: $(TOP)/6_cts.odb
 top-global-route: $(TOP)/7_global_route.odb
 top-route: $(TOP)/8_detail_route.odb
-top-final: $(TOP)/final.gds $(TOP)/dipper_siel_routed.png
+top-final: $(TOP)/final.gds $(TOP)/dipper_siel_routed.png $(TOP)/synth/dipper_siel.v
 
 $(TOP)/6_cts.odb: $(TOP)/5_detail_place.odb flow/cts.tcl $(TOP_ROUTE_INPUTS)
 	$(TOP_ROUTE_ENV) $(call layout_stage,flow/cts.tcl,$(TOP)/6_cts.log)
