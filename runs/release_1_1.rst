@@ -71,3 +71,25 @@ hold buffers. The timing round buffered those QN nets (6 buffers, ``rebuffer2858
 ``rebuffer28589``; ``cmd_addr[9]`` now drives one BUFx6f, which drives its old loads and the
 decode) and moved three decode cells to RVT, which left +1.8 ps at SS in the flow's own
 reading.
+
+Runs that went wrong on the way
+-------------------------------
+
+The first ``make signoff`` attempts on clean clones stopped on the ECO's inputs, and each was
+restarted from a fresh clone after the fix:
+
+* on 6ac0de6 the scan shift runs looked for the chain lists in the ECO's build folder, where
+  no stitch had run (8d10715 reads release 1.0's lists, which the ECO keeps);
+* the top's RTL reset run stopped on the revision's tie cells, which the simulator's RTL runs
+  had no model for (3c7feb4);
+* on 3c7feb4 the partition's change stage ran before the macro list existed (83bfaeb);
+* on 83bfaeb the partition's whole run failed ``size``, ``equiv`` and ``gatesim``, because a
+  clean build of the ECO layout no longer synthesized and ``files.synth`` was missing
+  (b18b761 builds each level's synthesis netlist with its layout).
+
+The first whole run of the partition on the ECO layout, in the working tree, gave ``frozen``
+the start database, which sign-off's OpenROAD can't read (schema 0.139 against 0.129), and
+passed every other check. The ``[frozen]`` tables now name the DEF that the stage writes beside
+its database. A first ECO timing round in the partition padded 787 ends that met hold with 580
+buffers, and the round now repairs misses alone (``eco_round_hold_margin``). A first count of
+spares rounded up to 5 clusters a site (1.13%); the count now rounds to the nearest.
