@@ -93,3 +93,47 @@ passed every other check. The ``[frozen]`` tables now name the DEF that the stag
 its database. A first ECO timing round in the partition padded 787 ends that met hold with 580
 buffers, and the round now repairs misses alone (``eco_round_hold_margin``). A first count of
 spares rounded up to 5 clusters a site (1.13%); the count now rounds to the nearest.
+
+Before and after
+----------------
+
+Release 1.0's figures come from ``make signoff`` on a clean clone of 2fc046b (its layout). Release
+1.1's come from ``make signoff`` on a clean clone of b18b761, whose rebuild gave the same bytes as
+the working tree's build, on which the own checks were also run first.
+
+===================================  ==============================  ==============================
+Figure                               Release 1.0                     Release 1.1 (ECO)
+===================================  ==============================  ==============================
+partition setup, sign-off SS         +15.4 ps                        +15.4 ps
+partition hold, sign-off FF          +6.9 ps                         +6.9 ps
+partition setup / hold, flow         +13.4 / +7.4 ps                 +13.4 / +7.3 ps
+top setup, sign-off SS               +19.7 ps                        +6.9 ps (``cmd_addr[1]`` to
+                                                                     ``cmd_rdata[2]``)
+top hold, sign-off FF                +3.7 ps (scan hop into a        +3.7 ps
+                                     ``g_channel[1]`` record-slice
+                                     register)                       (``g_channel[1].u_rec_gate``
+                                                                     FIFO to ``beat_data[22]``)
+top setup / hold, flow               +11.6 / +4.3 ps                 +1.8 / +4.3 ps
+flat timing, func SS setup / FF      +11.6 / +4.3 ps                 +1.8 / +4.3 ps
+hold
+flat timing, shift SS setup          +434.5 ps                       +434.4 ps
+port-register skew, own, SS / TT /   19.3 / 12.5 / 9.8 ps            19.4 / 12.6 / 9.8 ps
+FF (aim 25 ps)
+port skew by interface at SS         record -19.3 to +8.1, edge      record -19.4 to +8.0, edge
+                                     -13.6 to +11.9, register -2.8   -13.7 to +11.9, register -2.7
+                                     to +4.0 ps                      to +3.9 ps
+SLVT share                           15.4% partition, 26.2% top      15.3% partition, 25.9% top
+partition utilization                62.3%                           62.5%
+channels between partitions          11.988 and 11.88 um             11.988 and 11.88 um
+placed cells                         79,907 partition, 52,379 top    80,627 partition, 52,884 top
+scan shift, four-state reset         all chains, all runs pass       all chains, all runs pass
+window fetch / Newton pass latency   5 / 10 cycles (bounds 5 / 10)   unit tests in ``make signoff``
+bench throughput                     100% at both levels             100% at both levels
+partition IR drop, power             0.31%, 83.9 mW                  0.31%, 84.0 mW
+equivalence tool, top                EQUIVALENT, 19 s                EQUIVALENT, 18 s (working tree)
+===================================  ==============================  ==============================
+
+The top's sign-off setup slack fell from +19.7 to +6.9 ps. Its worst paths run from the command
+address registers to ``u_config.cmd_rdata[2]`` and ``[0]``, through the QN nets that the patch's
+decode now also loads, behind the buffers of the timing round. It meets the constraints with
+no margin held back, as the ECO's repair was told to. Hold at FF is unchanged at +3.7 ps.
