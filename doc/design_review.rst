@@ -118,7 +118,7 @@ unit test, make target or run record that gives the evidence for each case.
      - Spare flops with their clock tied low have unclocked clock pins, and their D, SI and SE become unconstrained endpoints, so the ``constrained`` check and the flow's setup check fail at both levels in both modes.
      - serious
      - Spare flops are plain flops clocked from the nearest ungated leaf buffer that drives no port register, with data tied (``eco/spares.tcl``).
-     - whole sign-off runs of both levels on the ECO layout, ``constrained`` in ``func`` and ``shift`` (``make signoff`` on a clean clone of 3c7feb4, ``runs/release_1_1.rst``)
+     - whole sign-off runs of both levels on the ECO layout, ``constrained`` in ``func`` and ``shift`` (``make signoff`` on a clean clone of b18b761, ``runs/release_1_1.rst``)
    * - E2
      - Any added flop changes the clock tree's sinks, so ``frozen`` fails on the clock tree at both levels.
      - serious

@@ -7,10 +7,13 @@ Dipper-SIEL is delivered as one hardened top, ``dipper_siel``, an L-shaped block
 around it must provide and what the block assumes: the hand-off views, clocks, resets, scan,
 ports, power, memories and the layout revision.
 
-The final layout of both levels is the one built at commit c88b261 (partition GDS sha256
-a3806050..., top DEF 0c3f5170..., top GDS 210e0d6a...). Later commits change only tests,
-scripts and documents, and a rebuild gives the same bytes. Every figure below names the run that
-made it, and these runs are used throughout.
+Release 1.1 is an ECO on the routed layout of release 1.0 (commit b7762d3, partition GDS sha256
+a3806050..., top DEF 01bbd99f..., top GDS ced86088...), which ``make release-1.0`` rebuilds.
+Ports, pins, outline, every release 1.0 cell and the clock tree stand where they were; the ECO
+added the layout revision's patch at the top and spare clusters at both levels. Release 1.1's
+partition GDS is 9a5da43e..., its top DEF edf5fc0d... and its top GDS c583e9b8...
+(``runs/release_1_1.rst``). Every figure below names the run that made it, and these runs are
+used throughout.
 
 =========================  ========================================================================
 Run                        What was run
@@ -414,12 +417,15 @@ of 52,398), as the ECO's change stage counted them.
 Known limits
 ------------
 
-* Both levels are signed off on the final layout, in the whole runs inside ``make signoff`` on
-  a clean clone of 2fc046b (``runs/final_closure.rst``, Both levels signed off): the partition
-  with SIGNOFF PASS, 28 checks, +15.4 ps of setup and +6.9 ps of hold slack; the top with
-  SIGNOFF PASS, 29 checks, +19.7 ps of setup, +3.7 ps of hold and 2.03% IR drop. The hold
-  margin at the top is small: its worst path is a scan hop into a record-slice register of
-  ``g_channel[1]`` at FF.
+* Release 1.1 is signed off on its ECO layout, in the whole runs inside ``make signoff`` on a
+  clean clone of b18b761 (``runs/release_1_1.rst``): the partition with SIGNOFF PASS, 29
+  checks, +15.4 ps of setup and +6.9 ps of hold slack; the top with SIGNOFF PASS, 30 checks,
+  +6.9 ps of setup, +3.7 ps of hold and 2.04% IR drop. Both margins at the top are small: setup
+  on the command address registers' paths that the revision patch loads, hold at FF in the
+  ``g_channel[1]`` record gate. Release 1.0 was signed off with +19.7 and +3.7 ps
+  (``runs/final_closure.rst``). The figures of the sections above come from release 1.0's runs
+  where they name them, and the ECO moved the own checks' timing figures by at most 0.1 ps but the
+  top's setup (``runs/release_1_1.rst``, Before and after).
 * The DRC decks check a sample of windows, 80 of the partition's 400 in its whole run on
   313fbec, and 542 of the die's 2,709 at the top in the top's whole run on 313fbec
   (``runs/final_closure.rst`` says where they lie). Windows not drawn are not checked.

@@ -137,3 +137,51 @@ The top's sign-off setup slack fell from +19.7 to +6.9 ps. Its worst paths run f
 address registers to ``u_config.cmd_rdata[2]`` and ``[0]``, through the QN nets that the patch's
 decode now also loads, behind the buffers of the timing round. It meets the constraints with
 no margin held back, as the ECO's repair was told to. Hold at FF is unchanged at +3.7 ps.
+
+Sign-off and own checks
+-----------------------
+
+``make signoff`` ran on a clean clone of b18b761 from 16:58 on 2026-12-24, at eight threads for
+the flow and ``-j 14`` for sign-off, and passed all 18 steps in 263 minutes 18 seconds:
+
+====================  ========  ==============================================================
+Step                  Time      Result
+====================  ========  ==============================================================
+release-1.0           6:59      PASS: b7762d3 rebuilt, the three recorded sums match
+channel-final         1:15      PASS: partition ECO, GDS ``9a5da43e...``, synthesis netlist
+channel-netlist       0:01      PASS
+channel-views         0:23      PASS
+top-final             1:42      PASS: top ECO, DEF ``edf5fc0d...``, GDS ``c583e9b8...``
+top-netlist           0:01      PASS
+signoff-channel       20:47     SIGNOFF PASS dipper_channel: 29 passed (setup +15.4 ps, hold
+                                +6.9 ps, IR 0.31%, 84.0 mW; ``frozen`` 720 added, 133 nets)
+signoff-top           210:24    SIGNOFF PASS dipper_siel: 30 passed (setup +6.9 ps SS, hold
+                                +3.7 ps FF, shift +440.9 ps, port skew 18.4 ps, IR 2.04%,
+                                385.2 mW, DRC 0, coverage 99.5% / 99.3%, mutants 90% and
+                                100% of control; ``frozen`` 505 added, 164 nets)
+netlist-ci            0:49      PASS: scan shift through all 20 top and 4 partition chains,
+                                four-state reset, bad cases refused
+flat-timing           1:05      PASS: func SS +1.8 ps, FF hold +4.3 ps; shift SS +434.4 ps
+check-flow            0:01      PASS: SLVT 15.3% and 25.9%; 536 notch markers on their row
+floorplan-final       1:48      PASS: partition 62.5%, channels 11.988 and 11.88 um
+port-skew             0:08      PASS: 19.4 ps SS, 12.6 TT, 9.8 FF (aim 25)
+unit-tests            0:01      PASS: Newton pass 10 cycles, window fetch 5, contended 5
+equivalence-channel   5:46      PASS: EQUIVALENT in 345 s
+equivalence-top       0:18      PASS: EQUIVALENT in 17 s, against the new RTL
+handoff               1:02      PASS
+check-views           10:47     PASS: views against the flow within 0.5 ps at SS and FF
+====================  ========  ==============================================================
+
+The top's ``equiv`` check proved the ECO netlist equal to the new RTL's synthesis and ``rtl``
+to the new RTL (6 of 6 items each), and ``gatesim`` ran the bench, which reads ``INFO`` whole,
+on the ECO netlist. Its ``record`` item wrote the figures to ``runs/signoff.csv``.
+
+What failed or went unchecked
+-----------------------------
+
+* ``signoff run --release`` has not been run on release 1.1 at either level.
+* The DRC decks checked a sample of windows, as in release 1.0.
+* The top's setup margin at sign-off fell to +6.9 ps, on the decode's loads (above).
+* The spare cells are not exercised: no test wires a spare in, and the metal-only change of a
+  revision bit has not been tried on the layout.
+* The register port's spare flops take ``clk``, not ``reg_clk`` (``doc/integration.rst``).

@@ -68,6 +68,12 @@ top whole sign-off in make   2fc046b      GDS             +19.7     0          +
 signoff, clean clone                                                                                 2,709        checks; port skew
                                                                                                      windows      18.4 ps SS, 11.7
                                                                                                                   TT, 10.7 FF
+release 1.1 ECO, partition   b18b761      GDS             +15.4     0          +6.9 ps   0           0 in 80 of   62.5%; SIGNOFF PASS,
+whole sign-off in make                                                                               400 windows  frozen: 720 added
+signoff, clean clone
+release 1.1 ECO, top whole   b18b761      GDS             +6.9      0          +3.7 ps   0           0 in 542 of  sign-off's figures;
+sign-off in make signoff,                                                                            2,709        SIGNOFF PASS,
+clean clone                                                                                          windows      frozen: 505 added
 ===========================  ===========  ==============  ========  =========  ========  ==========  ===========  ====================
 
 Records
@@ -87,6 +93,8 @@ Records
   power, and the GDS merge faults that it found.
 * ``closure.rst``: the supply grids, the clock tree fixes, the SLVT share and the ECO stages that
   close both levels, and the later whole runs.
+* ``release_1_1.rst``: the layout revision and spare cells as an ECO on release 1.0, with the
+  patch, the rebuild of release 1.0, both levels' sign-off and a before-and-after table.
 * ``final_closure.rst``: the reproducible GDS, the port registers' clock leaf, flat timing
   against sign-off's reference, the router's notch markers, the top's equivalence proof, and
   both levels' whole runs on the final layout, with sign-off's port skew.

@@ -3,18 +3,18 @@ dipper_channel,bench_coef_write_cycles,14
 dipper_channel,bench_high_fractions,65
 dipper_channel,bench_stall_beats,18251
 dipper_channel,bench_throughput_pct,100
-dipper_channel,cell_area_um2,13323.1
+dipper_channel,cell_area_um2,13399.8
 dipper_channel,core_area_um2,38001.6
 dipper_channel,die_area_um2,38848.4
 dipper_channel,excepted_endpoints,0
 dipper_channel,exceptions,2
 dipper_channel,hold_slack_ns,0.006899
 dipper_channel,period_ns,0.714
-dipper_channel,power_mw,83.9025
-dipper_channel,setup_slack_ns,0.015447
+dipper_channel,power_mw,84.0142
+dipper_channel,setup_slack_ns,0.01544
 dipper_channel,synth_cells,65402
 dipper_channel,timed_endpoints,77782
-dipper_channel,wire_length_um,509660
+dipper_channel,wire_length_um,510442
 dipper_siel,bench_drain_cycles,77
 dipper_siel,bench_order_drain_cycles,73
 dipper_siel,bench_order_throughput_pct,100
@@ -22,16 +22,16 @@ dipper_siel,bench_sparse_drain_cycles,75
 dipper_siel,bench_sparse_throughput_pct,100
 dipper_siel,bench_stall_beats,6691
 dipper_siel,bench_throughput_pct,100
-dipper_siel,cell_area_um2,7791.25
+dipper_siel,cell_area_um2,7844.3
 dipper_siel,core_area_um2,265119
 dipper_siel,die_area_um2,267390
 dipper_siel,excepted_endpoints,364
 dipper_siel,exceptions,8
-dipper_siel,hold_slack_ns,0.003651
+dipper_siel,hold_slack_ns,0.003719
 dipper_siel,max_delays_ns,0.714
 dipper_siel,period_ns,0.714
-dipper_siel,power_mw,384.662
-dipper_siel,setup_slack_ns,0.019742
-dipper_siel,synth_cells,38151
+dipper_siel,power_mw,385.181
+dipper_siel,setup_slack_ns,0.00686
+dipper_siel,synth_cells,38692
 dipper_siel,timed_endpoints,35530
-dipper_siel,wire_length_um,514779
+dipper_siel,wire_length_um,516214
