@@ -179,7 +179,9 @@ on the ECO netlist. Its ``record`` item wrote the figures to ``runs/signoff.csv`
 What failed or went unchecked
 -----------------------------
 
-* ``signoff run --release`` has not been run on release 1.1 at either level.
+* The top's ``signoff run --release`` has not been run on release 1.1. The partition's, on
+  15308dd in the same clone's build, gave SIGNOFF PASS with 30 checks, the record compared, in
+  18 minutes 36 seconds.
 * The DRC decks checked a sample of windows, as in release 1.0.
 * The top's setup margin at sign-off fell to +6.9 ps, on the decode's loads (above).
 * The spare cells are not exercised: no test wires a spare in, and the metal-only change of a
