@@ -28,6 +28,7 @@ module dipper_config import dipper_pkg::*; (
   logic [19:0] control;
   logic        running;
   logic        refused;
+  logic        core_reset_seen;
   logic [3:0]  waiting;
   logic [3:0]  waiting_next;
   logic        channel_region;
@@ -63,7 +64,7 @@ module dipper_config import dipper_pkg::*; (
         REG_ID[7:0]: top_rdata = ID_VALUE;
         REG_INFO[7:0]: top_rdata = {20'h0, revision, 4'(CHANNELS), 4'(LANES)};
         REG_CONTROL[7:0]: top_rdata = {12'h0, control};
-        REG_STATUS[7:0]: top_rdata = {26'h0, refused, link_reported, running};
+        REG_STATUS[7:0]: top_rdata = {25'h0, core_reset_seen, refused, link_reported, running};
         REG_DESKEW0[7:0]: top_rdata = {4'h0, deskew[0]};
         REG_DESKEW0[7:0] + 8'd1: top_rdata = {4'h0, deskew[1]};
         REG_DESKEW0[7:0] + 8'd2: top_rdata = {4'h0, deskew[2]};
@@ -128,6 +129,16 @@ module dipper_config import dipper_pkg::*; (
       end else if (status_write && cmd_wdata[5]) begin
         refused <= 1'b0;
       end
+    end
+  end
+
+  // STATUS bit 6: set by every core reset and kept until software writes 1 to it, so that the
+  // register port shows a core reset that came between two accesses
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset_seen <= 1'b1;
+    end else if (status_write && cmd_wdata[6]) begin
+      core_reset_seen <= 1'b0;
     end
   end
 

@@ -6,7 +6,7 @@
 // the other cell. Synthesis and layout keep these cells as they are.
 
 module dipper_revision #(
-  parameter logic [3:0] REVISION = 4'd1
+  parameter logic [3:0] REVISION = 4'd2
 ) (
   output logic [3:0] revision
 );
