@@ -179,7 +179,7 @@ test-check-floorplan: $(MACRO_LIST)
 	@echo "floorplan check refused tests/cases/bad_floorplan.def as it should"
 
 # what CI runs on the flow, through routing, fill and GDS
-flow-ci: test-macro-list test-check-floorplan test-release-1.0-sums release-1.0 check-floorplan early-channel channel-final
+flow-ci: test-macro-list test-check-floorplan test-release-1.0-sums test-release-1.1-sums release-1.0 check-floorplan early-channel channel-final
 
 # constraints and taps before routing
 early-channel: $(PLACED_CHANNEL)
@@ -270,8 +270,9 @@ $(TOP)/8_eco.odb: $(TOP)/8_detail_route.odb flow/eco.tcl $(TOP_ROUTE_INPUTS)
 $(TOP)/8_eco_timing.odb: $(TOP)/8_eco.odb flow/eco_timing.tcl $(TOP_ROUTE_INPUTS)
 	$(TOP_ROUTE_ENV) $(call layout_stage,flow/eco_timing.tcl,$(TOP)/8_eco_timing.log)
 
-# Release 1.1 is an ECO on the routed top of release 1.0 (eco/eco.mk).
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: $(TOP)/11_eco_timing.odb flow/finish.tcl $(TOP_ROUTE_INPUTS)
+# Release 1.2 is an ECO on the routed top of release 1.1, itself an ECO on that of release 1.0
+# (eco/eco.mk).
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: $(TOP)/13_eco_timing.odb flow/finish.tcl $(TOP_ROUTE_INPUTS)
 	$(TOP_ROUTE_ENV) $(call layout_stage,flow/finish.tcl,$(TOP)/9_finish.log)
 
 # Stream the top with the partition's own GDS in place of its abstract, by a script of our

@@ -11,58 +11,7 @@
 # The scan flops give QN alone, so the decode reads the complements of the command registers.
 set revision 1
 set revision_bits {8 9 10 11}
-set patch_vt L
-
-# Return the cell of a register by its RTL name, as synthesis named its flop.
-proc patch_register {name} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set plain [string map {\\ {}} [$inst getName]]
-        if {$plain eq $name || [string first "$name\$" $plain] == 0} {
-            lappend found $inst
-        }
-    }
-    if {[llength $found] != 1} {
-        error "revision_patch: [llength $found] cells for the register $name"
-    }
-    return [lindex $found 0]
-}
-
-# Return the net on a pin of a cell.
-proc patch_pin_net {inst pin} {
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-        error "revision_patch: [$inst getName]/$pin has no net"
-    }
-    return $net
-}
-
-# Create a cell beside a point and connect its pins, given as PIN NET pairs.
-proc patch_cell {name cell place connections} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_$::patch_vt]
-    set inst [odb::dbInst_create $block $master $name]
-    if {$inst eq "NULL"} {
-        error "revision_patch: cannot create $name"
-    }
-    lassign $place x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    foreach {pin net} $connections {
-        [$inst findITerm $pin] connect $net
-    }
-    lappend ::patch_cells $inst
-    return $inst
-}
-
-# Create a new net.
-proc patch_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    if {$net eq "NULL"} {
-        error "revision_patch: cannot create the net $name"
-    }
-    return $net
-}
+source eco/patch_cells.tcl
 set patch_cells {}
 
 # find the command registers' complements

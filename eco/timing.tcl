@@ -3,18 +3,19 @@
 source flow/corners.tcl
 source eco/round.tcl
 set ::clock_tree_built 1
-load_stage 10_eco_change
+set change_stage $::env(ECO_CHANGE_STAGE)
+load_stage $change_stage
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_spef -corner slow $out_dir/10_eco_change.spef
-read_spef -corner fast $out_dir/10_eco_change.spef
+read_spef -corner slow $out_dir/$change_stage.spef
+read_spef -corner fast $out_dir/$change_stage.spef
 read_sdc $sdc_file
 report_stage eco_timing_before
 
 # Hold every cell of the released layout as it is, so that repair only adds cells or sizes
 # the new ones. Repair works to the constraints alone, with no setup margin and no moves of
 # port registers between leaves.
-set channel [open $out_dir/eco_new_cells.txt r]
+set channel [open $out_dir/${change_stage}_new_cells.txt r]
 set new_cells [split [string trim [read $channel]] "\n"]
 close $channel
 set patch_cells [dict create]
@@ -57,6 +58,6 @@ foreach inst $held {
 }
 
 # Save ahead of extraction, because extraction drops the router's patches.
-save_stage 11_eco_timing
-extract_stage 11_eco_timing
+save_stage $::env(ECO_TIMING_STAGE)
+extract_stage $::env(ECO_TIMING_STAGE)
 report_stage eco_timing_after

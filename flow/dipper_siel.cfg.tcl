@@ -148,7 +148,9 @@ set scan_first_chain 16
 set scan_enable scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
-set scan_exclude {*_sync.stage1* spare_*}
+# The STATUS bit 6 flag came in by the ECO of release 1.2, after stitching, and stays out of
+# the chains with the spare flops.
+set scan_exclude {*_sync.stage1* spare_* u_config.core_reset_seen*}
 set scan_splice_clock reg_clk
 set scan_lockup_master DLLx1_ASAP7_75t_R
 
@@ -272,10 +274,9 @@ foreach vt {L R SL} {
     lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
-# ECO: the revision patch, and spare clusters beside the merge, the result queue, the deskew,
-# the register port and each record slice, about 1% of the top's cells. Their flops hang on
+# ECO of release 1.1: spare clusters beside the merge, the result queue, the deskew, the
+# register port and each record slice, about 1% of the top's cells. Their flops hang on
 # leaves that drive no port register.
-set eco_patch eco/revision_patch.tcl
 set spare_sites {
     {merge {u_merge.*}}
     {queue {u_queue.*}}
@@ -294,5 +295,5 @@ set spare_clock_exclude {clk reg_clk rst_n reg_rst_n scan_en test_mode}
 # partition for no miss.
 set eco_round_hold_margin -0.001
 
-# Release 1.1 finishes from the ECO's timing round on the release 1.0 layout.
-set finish_stage 11_eco_timing
+# Release 1.2 finishes from its ECO's timing round on the release 1.1 layout.
+set finish_stage 13_eco_timing

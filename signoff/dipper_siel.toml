@@ -107,11 +107,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Release 1.1 is an ECO on the routed top of release 1.0 (commit b7762d3), which make
-# release-1.0 rebuilds. Its database before fill is the start: the ECO adds the revision
-# patch and spare clusters and reroutes the nets that reach them.
+# Release 1.2 is an ECO on the routed top of release 1.1, which is itself an ECO on release
+# 1.0 (commit b7762d3, rebuilt by make release-1.0). Release 1.1's database before fill is the
+# start: the ECO adds the core reset flag and its decode, moves two revision bits to their
+# other tie cells and reroutes the nets that reach them.
 [frozen]
-start = "build/release-1.0/src/build/dipper_siel/8_eco_timing.def"
+start = "build/dipper_siel/11_eco_timing.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["spare_*_flop_*"]
-reason = "the spare flops are new sinks of the clock tree, each clocked from the nearest ungated leaf that drives no port register, so that their clock pins are timed"
+except = ["u_config.core_reset_seen*"]
+reason = "the core reset flag's flop is a new sink of the clock tree, on the leaf of its neighbour u_config.refused"
