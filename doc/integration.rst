@@ -12,8 +12,10 @@ a3806050..., top DEF 01bbd99f..., top GDS ced86088...), which ``make release-1.0
 Ports, pins, outline, every release 1.0 cell and the clock tree stand where they were; the ECO
 added the layout revision's patch at the top and spare clusters at both levels. Release 1.1's
 partition GDS is 9a5da43e..., its top DEF edf5fc0d... and its top GDS c583e9b8...
-(``runs/release_1_1.rst``). Every figure below names the run that made it, and these runs are
-used throughout.
+(``runs/release_1_1.rst``). Release 1.2 is an ECO on release 1.1's top, which adds the
+core reset flag in ``STATUS`` bit 6 and raises the layout revision to 2. Its partition is
+release 1.1's. Every figure below names the run of release 1.0 or 1.1 that made it, and these
+runs are used throughout.
 
 =========================  ========================================================================
 Run                        What was run
@@ -194,20 +196,62 @@ check no hold on it, so you only need to deliver a clean level.
 ``make netlist-ci`` starts both routed netlists of the final layout from an unknown state
 with both resets asserted. Every stream and register-port output was known in every sample
 after the allowed delay, and after release ``STATUS`` read 0x1e, with all four channels
-reporting their reset done.
+reporting their reset done. That layout had no ``STATUS`` bit 6. In release 1.2 the reset
+sets it, and ``STATUS`` reads 0x5e at that point.
 
 The two resets need no order. A register request made while the core is in reset is held until
 the core has left reset and all four partitions have reported, and a register-port reset
-leaves the core's streams running. After power-up and after every core reset, software must:
+leaves the core's streams running. A core reset clears the coefficient staging, ``LEVEL``,
+``DESKEW`` and ``CONTROL`` but not the register side, and a request held across it is carried
+out on the cleared state. ``STATUS`` bit 6, which every core reset sets and a write of 1 clears,
+shows you that this may have happened. After power-up and after every core reset, software
+must:
 
-1. Wait until ``STATUS`` bits 4:1 show that all four channels have reported their reset done.
-   Register requests before that are held, not refused.
+1. Wait until ``STATUS`` bits 4:1 read 1, which shows that all four channels have reported
+   their reset done. Register requests before that are held, not refused. Then write
+   ``STATUS`` = 0x40 to clear bit 6.
 2. Load all 64 phases of every lane's coefficients (``COEF_DATA0`` to ``COEF_DATA7``, then
    ``COEF_WRITE``), once after power-up, with broadcast writes if every channel uses the same
-   set. The coefficients survive later resets.
+   set. The coefficients survive later resets. Load coefficients before ``CONTROL``, or once
+   ``CHAN_STATUS`` bit 0 reads 0 and the set end of the channel's last enabled record has left
+   the edge stream.
 3. Write each channel's ``LEVEL`` and each ``DESKEW``.
-4. Write ``CONTROL`` with the channels in use and, after a core reset in mid-acquisition, the
+4. Read ``STATUS``. If bit 6 reads 1, a core reset came after the clear. Clear bit 6 again,
+   repeat every ``LEVEL`` and ``DESKEW`` write made since the last clear, and load again every
+   coefficient word whose staging or ``COEF_WRITE`` the reset met. Words that a completed
+   ``COEF_WRITE`` wrote before the reset are kept. If you can't tell which words the reset met,
+   load again every word staged since the last clear. Then read ``STATUS`` again, and go on
+   once bit 6 reads 0.
+5. Write ``CONTROL`` with the channels in use and, after a core reset in mid-acquisition, the
    number of record ends each channel must drop so that all of them resume at the same record.
+6. Read ``STATUS`` again and act on bits 6 and 0 as the table below gives.
+
+=====  =====  =========================================================================
+Bit 6  Bit 0  Meaning and action
+=====  =====  =========================================================================
+0      1      The block runs on the values loaded. Bring-up is complete.
+1      0      A core reset came after the block started. Bring the block up again from
+              the clear in step 1. The coefficients are kept, so you can leave out
+              step 2.
+1      1      The ``CONTROL`` write was carried out after a core reset, on cleared
+              ``LEVEL`` and ``DESKEW`` (enable 0, delay 0). Clear bit 6, write each
+              ``DESKEW`` and then each ``LEVEL`` again, and read ``STATUS`` again as in
+              step 6. Every coefficient load came before the read of step 4, so the
+              reset met none of them. Do not write ``CONTROL`` again, because it would
+              be refused and set bit 5.
+0      0      The block is stopped and no reset shows. This happens when a clear of
+              bit 6 in the row above met a core reset, which carried the clear out after
+              it. Bring the block up again from the clear in step 1.
+=====  =====  =========================================================================
+
+After the writes of the third row, the new delays apply from the next record set that the
+merge opens, and the new levels from the record starts that :doc:`interface`, section Requests
+that meet, gives. A record that takes the cleared ``LEVEL`` has enable 0 and gives no edge
+records, so a set of such records holds only its set end. Note that a set that the merge opened
+before the ``DESKEW`` write was acknowledged keeps delay 0, and any of its records that take the
+new level can carry edges.
+
+Software that needs to know of a later core reset while the block runs reads bit 6.
 
 Scan
 ----
@@ -367,8 +411,8 @@ metal-only change, you do the following.
 2. Connect the net to the output of the other cell of the same pair.
 3. Leave the base layers as they are. The rewiring uses metal and vias only.
 
-``INFO`` then reads the new revision. Going from 1 to 2, for example, moves bit 0 to its
-tie-low cell and bit 1 to its tie-high cell. The top testbench compares the whole of ``INFO``
+``INFO`` then reads the new revision. Release 1.2 goes from 1 to 2 in this way, moving bit 0 to
+its tie-low cell and bit 1 to its tie-high cell. The top testbench compares the whole of ``INFO``
 with the revision it expects (``LAYOUT_REVISION`` in ``tb/dipper_siel_tb.sv``), so you raise
 that value in the same change.
 
@@ -412,7 +456,14 @@ top        ``spare_slice3_0``, ``_1``    x 244.1 to 252.0, y 10.5 to 14.0    ``c
 The register port's clusters take ``clk`` like the others, from a leaf 34 to 38 um away. A fix
 in the register port's ``reg_clk`` logic that needs a flop must rewire a spare flop's clock pin
 as well. The partition holds 720 spare cells (0.90% of its 79,907 cells) and the top 480 (0.92%
-of 52,398), as the ECO's change stage counted them.
+of 52,398), as release 1.1's change stage counted them.
+
+Release 1.2 uses none of these spares. The register port's clusters lie about 100 um from
+``u_config``, whose read data register ``cmd_rdata[6]`` had 71 ps of setup slack at the slow
+corner in the flow's timing, too little for the detour. The ECO of release 1.2 therefore adds
+its 12 cells (the flag's plain DFFHQNx1, its decode and the OR into ``cmd_rdata[6]``) in free
+sites beside ``u_config``, with every release 1.1 cell locked, in the way that release 1.1
+added its patch. Only its move of the layout revision is metal-only.
 
 Known limits
 ------------
@@ -455,7 +506,6 @@ not run and counts as failed. Each step's log is in ``build/release/``. It takes
 not part of CI. ``make test-release`` shows the runner counting a failing, a missing and a
 skipped step.
 
-A trial of the runner on b6597f8, with ``RELEASE_ONLY`` naming its cheap steps, read the
-layout of 50b0bd5 and failed ``port-skew``, which did not exist then. On the final layout the
-runs above were made one at a time and not by the runner, and no whole ``make signoff`` has
-been run.
+``make signoff`` has run whole on two clean clones. On 2fc046b, the final layout of release
+1.0, all 17 steps passed in 244 minutes 31 seconds. On b18b761, the ECO layout of release 1.1,
+all 18 steps passed, with both levels' whole runs at SIGNOFF PASS (``runs/release_1_1.rst``).

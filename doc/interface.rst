@@ -105,8 +105,12 @@ edge of ``reg_clk`` and outputs change on it.
 ``rec*_tready`` and ``edge_tvalid`` are low from the fourth rising edge of ``clk`` after
 ``rst_n`` falls, until the reset has ended.
 
-An access takes a few ``reg_clk`` cycles for the crossing, plus the time of a channel access
-over its link. A coefficient write may take about 45 core cycles more. There is no time-out.
+While no reset is in progress, an access takes at most 15 ``reg_clk`` cycles from the rise of
+``reg_req`` to the rise of ``reg_ack`` at the rated clocks (1.40 GHz and 100 MHz). A coefficient
+write also waits up to 45 core cycles for its lanes to write the word, and a few cycles more for
+its answer. At 714 ps a cycle, 45 cycles are 32.1 ns, and with the answer the wait stays under
+40 ns, four ``reg_clk`` periods. A coefficient write therefore takes at most 15 + 4 = 19 ``reg_clk``
+cycles. There is no time-out.
 Writes to addresses that map nothing are acknowledged and have no effect, and reads of them
 return 0.
 
@@ -115,7 +119,8 @@ Register map
 
 Addresses are 16-bit word addresses. A channel's registers lie at ``{4'h1, C, offset}``, so
 channel C's register at offset 0x10 is at 0x1010 + 0x100 C.
-Writes to ``{4'h1, 4'hF, offset}`` go to all four channels, and reads there return 0.
+Writes to ``{4'h1, 4'hF, offset}`` go to all four channels, and reads there return 0. Bits
+outside a register's fields read 0, and writes to them are ignored.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -125,12 +130,13 @@ Address  Name         Type   Fields                                             
 =======  ===========  =====  ======================================================  ========
 0x0000   ID           R      identification, 0x5349_454C                             constant
 0x0001   INFO         R      bits 3:0 ``LANES``, bits 7:4 channels (4), bits 11:8    constant
-                             layout revision (1 in release 1.1), bits 31:12 zero
+                             layout revision (2 in release 1.2), bits 31:12 zero
 0x0002   CONTROL      RW     bits 3:0 channel in use (bit C for channel C); bits     0
                              4C+7:4C+4 discard count of channel C (0 to 15).
                              A write while stopped starts the block.
-0x0003   STATUS       R/W1C  bit 0 running; bits 4:1 channel C has reported its      0
-                             reset done; bit 5 start refused (write 1 to clear)
+0x0003   STATUS       R/W1C  bit 0 running; bits 4:1 channel C has reported its      0x40
+                             reset done; bit 5 start refused; bit 6 core reset.
+                             Writing 1 to bit 5 or bit 6 clears that bit.
 0x0010   DESKEW0      RW     bits 27:0 delay of channel 0 in 1/4,096 sample          0
 0x0011   DESKEW1      RW     the same for channel 1                                  0
 0x0012   DESKEW2      RW     the same for channel 2                                  0
@@ -141,11 +147,19 @@ A write to ``CONTROL`` while the block is running is ignored and sets STATUS bit
 runs from the first ``CONTROL`` write after a core reset until the next core reset. Reading
 ``CONTROL`` returns the value last written while stopped.
 
+``STATUS`` bit 6 reads 1 after every core reset, power-up included, and stays 1 until you write
+``STATUS`` with bit 6 set. Writing bit 5 alone clears only bit 5, and a register-port reset
+leaves bit 6 as it is. A core reset clears the coefficient staging, ``LEVEL``, ``DESKEW`` and
+``CONTROL`` while the register side runs on, and a request held across the reset is carried out
+on the cleared state. Bit 6 therefore tells you that writes already acknowledged may have been
+lost. After power-up ``STATUS`` reads 0x0000005E once every partition has reported.
+:doc:`integration`, section Resets, gives the bring-up sequence that checks bit 6.
+
 The layout revision in ``INFO`` tells you which layout of the block you are talking to. Release
-1.0 reads 0 there. Each bit has a tie-high and a tie-low cell of its own, placed side by side,
-and only one of the two drives it. A metal-only change moves a bit to the other value by wiring
-it to the other cell of its pair, so a later release can raise the revision without touching
-the base layers. :doc:`integration` gives the instances and the steps.
+1.0 reads 0 there and release 1.1 reads 1. Each bit has a tie-high and a tie-low cell of its
+own, placed side by side, and only one of the two drives it. A metal-only change moves a bit to
+the other value by wiring it to the other cell of its pair, so a later release can raise the
+revision without touching the base layers. :doc:`integration` gives the instances and the steps.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -154,11 +168,13 @@ Channel registers
 Offset   Name          Type  Fields                                                Reset
 =======  ============  ====  ====================================================  ========
 0x00     LEVEL         RW    bits 7:0 level V (signed); bits 15:8 hysteresis H     0
-                             (unsigned); bit 16 enable. Takes effect at the
-                             channel's next record start.
+                             (unsigned); bit 16 enable. Takes effect at a record
+                             start (see `Requests that meet`_).
 0x01     CHAN_STATUS   R     bit 0 enable in effect; bit 1 inside a record; bit 2  0
                              coefficient write pending
-0x02     EDGE_COUNT    R     edge records sent by the channel, modulo 2^32         0
+0x02     EDGE_COUNT    R     edge records that the channel's partition has passed  0
+                             to the top, modulo 2^32, including those still
+                             waiting in the merge and the result queue
 0x08     COEF_DATA0    RW    bits 31:0 of the staged coefficient word              0
 ...      ...           ...   ...                                                   ...
 0x0F     COEF_DATA7    RW    bits 255:224 of the staged coefficient word           0
@@ -247,8 +263,12 @@ reads                                  it and completes within 45 cycles. No pas
 Coefficient write to several lanes     Acknowledged when the last selected lane has written it.
 Broadcast write                        The same as four writes, one to each channel, acknowledged
                                        when all four have answered.
-``LEVEL`` write and a record in        The new value takes effect at the channel's next record start.
-progress                               Every candidate is refined against the level that found it.
+``LEVEL`` write and a record start     The new value applies to every record whose first beat is
+                                       accepted after the write is acknowledged. A record whose first
+                                       beat was accepted earlier takes the old or the new value,
+                                       because the value is taken when the first beat reaches the
+                                       partition, which back-pressure can delay. Every candidate is
+                                       refined against the level that found it.
 ``DESKEW`` write and records in        The new delay takes effect for the next record set that the
 flight                                 merge opens.
 ``CONTROL`` write while running        Ignored. STATUS bit 5 is set.
@@ -258,9 +278,12 @@ Equal times in two channels            The lower channel number goes first.
 Full result queue                      The merge stops and back-pressure reaches ``rec*_tready``. No
                                        record or candidate is dropped.
 Register request and core reset        A request that the core has not acknowledged completes after
-                                       the core leaves reset and every partition has reported. One
-                                       that it has acknowledged keeps ``reg_ack`` and ``reg_rdata``
-                                       until ``reg_req`` falls.
+                                       the core leaves reset and every partition has reported, on the
+                                       state that the reset left (a ``COEF_WRITE`` writes the cleared
+                                       staging, and a ``CONTROL`` write starts the block with
+                                       ``LEVEL`` and ``DESKEW`` cleared). STATUS bit 6 then reads 1.
+                                       A request that the core has acknowledged keeps ``reg_ack`` and
+                                       ``reg_rdata`` until ``reg_req`` falls.
 Register request in the first cycle    Accepted once every partition has reported its reset done.
 after a core reset
 Register request and register-port     The handshake is abandoned and ``reg_ack`` is low. An access

@@ -43,9 +43,10 @@ reg_clk    reg_clk    10 ns (100 MHz)     10 ns          300 ps / 8 ps
 
 ``reg_clk`` is asynchronous to ``clk``. The partition has ``clk`` alone. In ``func`` mode
 ``scan_en`` is held at 0. In ``shift`` mode it is held at 1 and both clocks run at 100 MHz.
-Every register is a scan register except the reset synchronizers' and the clock-domain
-synchronizers' first stages. Clock gates are integrated clock-gating cells whose test enable
-is ``scan_en``, so every register shifts while ``scan_en`` is 1.
+Every register is a scan register except both flops of each reset synchronizer, the first stage
+of each clock-domain synchronizer and, in release 1.2, the ``STATUS`` bit 6 flag. Clock gates
+are integrated clock-gating cells whose test enable is ``scan_en``, so every register shifts
+while ``scan_en`` is 1.
 
 The core (``clk``) domain holds all of the signal processing. The register-port (``reg_clk``)
 domain holds only the register port's handshake. Request and acknowledge cross through
@@ -152,7 +153,8 @@ which the head candidate is ready to the cycle in which its aligned window is re
 the lane input, at most five cycles pass when no bank is contended.**
 
 A candidate is dispatched only when the next lane in round-robin order has room for it and the
-formatter has a free entry for its result, so lanes never stall in mid-iteration.
+formatter has a free entry for its result, so lanes never stall in mid-iteration. The first
+candidate after a core reset goes to lane 0, and the order runs on across records.
 
 Lane
 ~~~~
@@ -181,7 +183,8 @@ phase-index stage.
 A register write to a lane's coefficient SRAM needs a cycle in which no pass reads it. The
 lane keeps the next free loop slot empty, and the write takes that slot's read cycle, so the
 write completes within 45 cycles under any load. Edges in flight during a coefficient write
-may use old and new words, so coefficients must be loaded while the channel is disabled.
+may use old and new words. Load coefficients before ``CONTROL``, or once ``CHAN_STATUS`` bit 0
+reads 0 and the set end of the channel's last enabled record has left the edge stream.
 
 Lane arithmetic
 ~~~~~~~~~~~~~~~
@@ -343,11 +346,15 @@ Scan and clock gating
 Every register of the core is a scan register, swapped in after the floorplan and stitched by
 location after the first global placement: four chains in each partition (``scan_in[3:0]`` to
 ``scan_out[3:0]``) and four at the top (``scan_in[19:16]`` to ``scan_out[19:16]``), with the
-partitions' chains passed through the top's ports 4C to 4C+3. The first stages of the reset and
-clock-domain synchronizers are left out of the chains, and a chain never changes clock without a
-lockup element. Wide registers that are idle most of the time (the lanes' ring stages and input
-buffers, coefficient staging) are clock-gated by integrated clock-gating cells behind
-``dipper_clock_gate``, whose test enable is ``scan_en``.
+partitions' chains passed through the top's ports 4C to 4C+3. A chain never changes clock
+without a lockup element. Only flops without an asynchronous reset are swapped, so both flops
+of each reset synchronizer stay out of the chains. The flow's exclusion
+list keeps out the first stages of the top's clock-domain synchronizers and every spare cell at
+both levels. The ``STATUS`` bit 6 flag, which the ECO of release 1.2 adds after stitching as a
+plain DFFHQNx1, is on no chain either. Wide registers
+that are idle most of the time (the lanes' ring stages and input buffers, coefficient staging)
+are clock-gated by integrated clock-gating cells behind ``dipper_clock_gate``, whose test
+enable is ``scan_en``.
 
 Physical plan
 -------------
@@ -370,17 +377,19 @@ RTL freeze
 
 The RTL is frozen. Its last change before release 1.0 resets the output skid buffer's last
 flag, so that ``edge_tlast`` is known from reset on. Release 1.1 adds the layout revision
-(above) as an ECO on the routed layout of release 1.0. A later change to the RTL needs a reason
-from a report, a review or a failing test. The partition's outline (197.1 x 197.1 um), its four
-places at the top and the top's L-shaped outline (627.588 x 426.06 um with a 313.794 x 213.03 um
-notch) are fixed with it, as :doc:`floorplan` gives them.
+(above) as an ECO on the routed layout of release 1.0. Release 1.2 adds the core reset flag in
+``STATUS`` bit 6 (section Resets) and layout revision 2, as an ECO on release 1.1's top that
+leaves the partition as it is. A later change to the RTL needs a reason from a report,
+a review or a failing test. The partition's outline (197.1 x 197.1 um), its four places at the
+top and the top's L-shaped outline (627.588 x 426.06 um with a 313.794 x 213.03 um notch) are
+fixed with it, as :doc:`floorplan` gives them.
 
 Resets
 ------
 
 ``rst_n`` (core) and ``reg_rst_n`` (register port) are asynchronous, active low, and are each
 synchronized in their own domain. The core reset then acts synchronously and is pipelined to
-the partitions.
+the partitions. A reset held low for at least one cycle of its clock resets its whole domain.
 
 =============================  =================================================================
 Reset                          Effect
@@ -389,24 +398,38 @@ Core (``rst_n``)               Clears every core register of the top and the par
                                closed, channel mask, discard counts, delays, levels, hysteresis,
                                enables and their shadows, coefficient staging, counters, queues,
                                lanes, merge and output. The contents of the SRAMs are kept, so
-                               coefficients survive it. While it lasts, ``rec*_tready``,
-                               ``edge_tvalid`` and ``edge_tlast`` are low and no register
-                               request is accepted.
+                               coefficients survive it. Only ``STATUS`` bit 6 is set instead,
+                               and it stays 1 until software writes 1 to it. While the reset
+                               lasts, ``rec*_tready``, ``edge_tvalid`` and ``edge_tlast`` are
+                               low and no register request is accepted.
 Core, with a register access   A request that the core has not acknowledged is carried out after
-                               the core leaves reset and all four partitions have reported. A
-                               request that it has acknowledged keeps its acknowledge and read
+                               the core leaves reset and all four partitions have reported, on
+                               the state that the reset left, and ``STATUS`` bit 6 then reads 1.
+                               A request that it has acknowledged keeps its acknowledge and read
                                data through the reset until ``reg_req`` falls.
 Register port (``reg_rst_n``)  Clears the register side alone. ``reg_ack`` falls and a handshake
                                in progress is abandoned. An access that the core has accepted
                                still completes inside the core (a write takes effect), and its
                                answer is dropped. After the reset the register side runs a flush
                                handshake with the core and forwards no request until the core has
-                               finished the old access. The core's streams go on undisturbed.
+                               finished the old access. The core's streams go on undisturbed,
+                               and ``STATUS`` bit 6 keeps its value.
 =============================  =================================================================
 
 After a core reset each partition reports over its configuration link that its reset has
 ended. The core accepts register requests only once all four have reported, and the record
 gates stay closed until ``CONTROL`` is written.
+
+Because the register side is not reset with the core, a core reset can undo writes that the
+block has already acknowledged:
+
+* a coefficient word staged partly before and partly after the reset;
+* a ``COEF_WRITE`` held across the reset, which writes the cleared staging;
+* ``LEVEL`` and ``DESKEW`` written before ``CONTROL``, when the reset comes between them;
+* a ``CONTROL`` write held across the reset, which starts the block on cleared values.
+
+``STATUS`` bit 6 shows that such a reset came. :doc:`integration`, section Resets, gives the
+bring-up sequence that checks it.
 
 Verification
 ------------
@@ -414,9 +437,9 @@ Verification
 The testbench and the reference model in ``tb/`` are written from this document and
 :doc:`interface`. The sustained workload offers each channel exactly ``LANES`` crossings in
 every four beats, with ``rec*_tvalid`` and ``edge_tready`` held high, different crossing phases
-and delays in each channel, and prints ``FIGURE throughput_pct N``: the lowest over the channels
-of the samples accepted a cycle as a percentage of eight, from each channel's first to its last
-beat. It must be 100.
+in each channel and delays that differ by at most 256 samples, and prints
+``FIGURE throughput_pct N``: the lowest over the channels of the samples accepted a cycle as a
+percentage of eight, from each channel's first to its last beat. It must be 100.
 
 **Drain bound.** In the sustained workload, with ``edge_tready`` high, the set end of a
 record set leaves the edge stream at most 256 cycles after the last beat of the set's last
