@@ -12,7 +12,9 @@ module reset_top_tb;
   localparam int RESET_CYCLES = 100;
   localparam int RUN_CYCLES = 300;
   localparam int READ_TIMEOUT = 100;
+  localparam logic [15:0] INFO_ADDR = 16'h0001;
   localparam logic [15:0] STATUS_ADDR = 16'h0003;
+  localparam logic [3:0] LAYOUT_REVISION = 4'd2;
 
   // The bench allows 16 cycles for the reset synchronizer and the reset pipeline to the
   // partitions, and reg_ack is low from the third reg_clk edge.
@@ -83,8 +85,31 @@ module reset_top_tb;
   bit checking = 1'b0;
   bit reg_checking = 1'b0;
   logic [31:0] status;
-  int waited;
+  logic [31:0] info;
+  int unanswered = 0;
   int failed;
+
+  // read a register over the four-phase handshake, and count a read left unanswered
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+    int cycles = 0;
+    @(negedge reg_clk);
+    reg_addr = address;
+    reg_req = 1'b1;
+    while (reg_ack !== 1'b1 && cycles < READ_TIMEOUT) begin
+      @(negedge reg_clk);
+      cycles++;
+    end
+    data = reg_rdata;
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0 && cycles < 2 * READ_TIMEOUT) begin
+      @(negedge reg_clk);
+      cycles++;
+    end
+    if (cycles >= READ_TIMEOUT) begin
+      $display("reset: read of 0x%04h not answered within %0d reg_clk cycles", address, READ_TIMEOUT);
+      unanswered++;
+    end
+  endtask
 
   // sample the core outputs between clk edges
   always @(negedge clk) begin
@@ -145,33 +170,32 @@ module reset_top_tb;
       if (cycle % 100 == 0) $display("reset: %0d cycles after release", cycle);
     end
 
-    // read STATUS once to see that every partition reported its reset done
+    // read STATUS to see every partition's reset done and the core reset flag, and INFO for the
+    // layout revision that the routed tie cells give
     log.phase = "STATUS read";
-    @(negedge reg_clk);
-    reg_addr = STATUS_ADDR;
-    reg_req = 1'b1;
-    waited = 0;
-    while (reg_ack !== 1'b1 && waited < READ_TIMEOUT) begin
-      @(negedge reg_clk);
-      waited++;
-    end
-    status = reg_rdata;
-    reg_req = 1'b0;
-    while (reg_ack !== 1'b0 && waited < 2 * READ_TIMEOUT) begin
-      @(negedge reg_clk);
-      waited++;
-    end
+    read_register(STATUS_ADDR, status);
+    log.phase = "INFO read";
+    read_register(INFO_ADDR, info);
 
     // report
     failed = log.report();
-    if (waited >= READ_TIMEOUT) begin
-      $display("reset: STATUS read not answered within %0d reg_clk cycles", READ_TIMEOUT);
-      failed++;
+    failed += unanswered;
+    if (unanswered) begin
+      $display("reset: %0d register reads not answered", unanswered);
     end else if (status[4:1] !== 4'hf) begin
       $display("reset: STATUS 0x%08h, reset done bits 4:1 are %b, expected 1111", status, status[4:1]);
       failed++;
+    end else if (status[6] !== 1'b1) begin
+      $display("reset: STATUS 0x%08h, bit 6 is %b after the core reset, expected 1", status, status[6]);
+      failed++;
     end else begin
-      $display("reset: STATUS 0x%08h, every partition reported its reset done", status);
+      $display("reset: STATUS 0x%08h, every partition reported its reset done and bit 6 is set", status);
+    end
+    if (info[11:8] !== LAYOUT_REVISION) begin
+      $display("reset: INFO 0x%08h, layout revision %0d, expected %0d", info, info[11:8], LAYOUT_REVISION);
+      failed++;
+    end else begin
+      $display("reset: INFO 0x%08h, layout revision %0d", info, info[11:8]);
     end
     if (failed == 0) begin
       $display("reset PASS");
