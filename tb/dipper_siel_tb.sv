@@ -27,8 +27,11 @@ module dipper_siel_tb;
   localparam int LOCKSTEP_BEATS = 96;
   localparam real REG_PERIOD_NS = 10.0;
   localparam logic [31:0] SET_END = 32'h8000_0000;
-  localparam logic [3:0] LAYOUT_REVISION = 4'd1;
+  localparam logic [3:0] LAYOUT_REVISION = 4'd2;
   localparam logic [31:0] INFO_VALUE = {20'd0, LAYOUT_REVISION, 4'd4, 4'(LANES)};
+  localparam logic [31:0] STATUS_MASK = 32'h0000_007F;
+  localparam int SHORT_RESET_CYCLES = 10;
+  localparam int REWRITE_PHASE = 10;
 
   real period_ns;
   string test;
@@ -167,6 +170,7 @@ module dipper_siel_tb;
   bit armed;
   bit running;
   bit refused;
+  bit reset_seen;
   bit [CHANNELS-1:0] level_busy;
   bit coef_changing;
 
@@ -658,6 +662,9 @@ module dipper_siel_tb;
       if (data[5]) begin
         refused = 0;
       end
+      if (data[6]) begin
+        reset_seen = 0;
+      end
     end else if (address >= REG_DESKEW0 && address < REG_DESKEW0 + CHANNELS) begin
       deskew_reg[address - REG_DESKEW0] = data[DESKEW_BITS-1:0];
     end else if (address[15:12] == REG_CHANNEL_REGION) begin
@@ -736,7 +743,7 @@ module dipper_siel_tb;
   endfunction
 
   function automatic logic [31:0] status_value();
-    return {26'd0, refused, 4'hF, running};
+    return {25'd0, reset_seen, refused, 4'hF, running};
   endfunction
 
   // load one word into every channel, writing only the staged parts that change
@@ -838,6 +845,7 @@ module dipper_siel_tb;
     flush_at_reset();
     clear_sets();
     clear_registers();
+    reset_seen = 1;
     rst_n = 1;
     core_reset_active = 0;
   endtask
@@ -945,7 +953,7 @@ module dipper_siel_tb;
       expect_reg(channel_address(c, CH_LEVEL), 32'h1_FFFF, level_reg[c], "LEVEL");
       expect_reg(REG_DESKEW0 + 16'(c), 32'h0FFF_FFFF, {4'd0, deskew_reg[c]}, "DESKEW");
     end
-    expect_reg(REG_STATUS, 32'h3F, status_value(), "STATUS");
+    expect_reg(REG_STATUS, STATUS_MASK, status_value(), "STATUS");
   endtask
 
   // edge records of a channel since the start, from the model
@@ -1013,7 +1021,7 @@ module dipper_siel_tb;
     // check INFO whole, layout revision included
     expect_reg(REG_INFO, '1, INFO_VALUE, "INFO");
     $display("bench: INFO checked against %h, layout revision %0d", INFO_VALUE, LAYOUT_REVISION);
-    expect_reg(REG_STATUS, 32'h3F, status_value(), "STATUS");
+    expect_reg(REG_STATUS, STATUS_MASK, status_value(), "STATUS");
     expect_reg(REG_CONTROL, '1, '0, "CONTROL");
     load_coefficients();
     $display("bench: coefficients loaded at cycle %0d", cycle);
@@ -1029,6 +1037,26 @@ module dipper_siel_tb;
     end
   endtask
 
+  // drop every source's plan
+  function automatic void clear_plans();
+    for (int c = 0; c < CHANNELS; c++) begin
+      plan[c].delete();
+      plan_next[c] = 0;
+      beat_next[c] = 0;
+      hold_record[c] = -1;
+    end
+  endfunction
+
+  // full rate on both streams, no drain bound
+  function automatic void default_flow();
+    valid_pct = 100;
+    ready_pct = 100;
+    ready_stall = 0;
+    drain_applies = 0;
+    drain_checked = 0;
+    drain_worst = 0;
+  endfunction
+
   // Run the next test from a core reset, which keeps the coefficients, so that a run loads them
   // only once. The sources withdraw their beats while the core is in reset.
   task automatic restart_block(string name);
@@ -1036,20 +1064,10 @@ module dipper_siel_tb;
     source_paused = '1;
     core_reset_begin();
     wait_cycles(20);
-    for (int c = 0; c < CHANNELS; c++) begin
-      plan[c].delete();
-      plan_next[c] = 0;
-      beat_next[c] = 0;
-      hold_record[c] = -1;
-    end
+    clear_plans();
     core_reset_end();
     source_paused = '0;
-    valid_pct = 100;
-    ready_pct = 100;
-    ready_stall = 0;
-    drain_applies = 0;
-    drain_checked = 0;
-    drain_worst = 0;
+    default_flow();
     wait_started();
   endtask
 
@@ -1469,7 +1487,7 @@ module dipper_siel_tb;
     reg_drop();
     deskew_reg[2] = 28'h123_4567;
     expect_reg(REG_DESKEW0 + 2, '1, 32'h0123_4567, "DESKEW2 written across the reset");
-    expect_reg(REG_STATUS, 32'h3F, status_value(), "STATUS after the reset");
+    expect_reg(REG_STATUS, STATUS_MASK, status_value(), "STATUS after the reset");
     expect_reg(REG_CONTROL, '1, '0, "CONTROL after the reset");
     expect_reg(channel_address(1, CH_LEVEL), '1, '0, "LEVEL after the reset");
     expect_reg(channel_address(1, CH_EDGE_COUNT), '1, '0, "EDGE_COUNT after the reset");
@@ -1505,7 +1523,7 @@ module dipper_siel_tb;
     reg_req <= 1;
     reg_wait_ack(data);
     reg_drop();
-    if (data[5:0] !== status_value()) begin
+    if ((data & STATUS_MASK) !== status_value()) begin
       fail($sformatf("STATUS right after the reset reads %h", data));
     end
 
@@ -1531,6 +1549,365 @@ module dipper_siel_tb;
     delays_from(0);
     start(4'hF, discards);
     wait_drained();
+    check_quiet_registers();
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data);
+    reg_access(0, address, '0, data);
+  endtask
+
+  // Both resets at once, as at power-up. The coefficient memories then hold nothing known.
+  task automatic power_up();
+    $display("bench: power-up with both resets at cycle %0d", cycle);
+    source_paused = '1;
+    reg_reset_window = 1;
+    reg_rst_n = 0;
+    core_reset_begin();
+    wait_cycles(20);
+    clear_plans();
+    core_reset_end();
+    source_paused = '0;
+    default_flow();
+    #(3.0 * REG_PERIOD_NS);
+    reg_rst_n = 1;
+    reg_reset_window = 0;
+    wait_started();
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int p = 0; p < PHASES; p++) begin
+          lane_coef[c][lane].word[p] = 'x;
+        end
+      end
+    end
+  endtask
+
+  task automatic expect_status(string name);
+    expect_reg(REG_STATUS, STATUS_MASK, status_value(), name);
+  endtask
+
+  task automatic clear_reset_seen(string name);
+    reg_write(REG_STATUS, 32'h0000_0040);
+    expect_status(name);
+  endtask
+
+  // read STATUS at the end of a sequence, as software does, and tell whether to repeat it
+  task automatic reset_reported(string steps, output bit again);
+    logic [31:0] data;
+    reg_read(REG_STATUS, data);
+    again = data[6];
+    if (!again) begin
+      fail($sformatf("STATUS reads %h after %s met a core reset, so software repeats nothing",
+                     data, steps));
+    end else begin
+      $display("bench: STATUS reads %h after %s, repeating it", data, steps);
+    end
+  endtask
+
+  // a new word for a phase: each tap of the loaded word moved by 8 to 24 codes either way
+  function automatic logic [COEF_WORD_BITS-1:0] moved_word(int phase, dipper_random words);
+    logic [COEF_WORD_BITS-1:0] word;
+    int tap;
+    word = loaded_word[phase];
+    for (int m = 0; m < 2 * TAPS; m++) begin
+      tap = int'($signed(word[COEF_BITS*m +: COEF_BITS]));
+      tap += words.chance(50) ? words.range(8, 24) : -words.range(8, 24);
+      tap = (tap > 511) ? 511 : (tap < -512) ? -512 : tap;
+      word[COEF_BITS*m +: COEF_BITS] = tap[COEF_BITS-1:0];
+    end
+    return word;
+  endfunction
+
+  // Samples 0 to 12 at -10 and 13 to 31 at 54. The rising crossing of level 0 at k = 12 starts
+  // its passes at phase 64 x 10 / 64 = REWRITE_PHASE.
+  function automatic dipper_record phase_record();
+    dipper_record record = new();
+    record.beats = 4;
+    for (int j = 0; j < 4 * BEAT_SAMPLES; j++) begin
+      record.samples.push_back((j <= 12) ? -8'sd10 : 8'sd54);
+    end
+    return record;
+  endfunction
+
+  // the edge of phase_record with the given word at REWRITE_PHASE and the loaded set elsewhere
+  function automatic logic [63:0] phase_edge(logic [COEF_WORD_BITS-1:0] word);
+    dipper_coef_set coef = new();
+    dipper_record record;
+    logic [63:0] edges [$];
+    for (int p = 0; p < PHASES; p++) begin
+      coef.word[p] = loaded_word[p];
+    end
+    coef.word[REWRITE_PHASE] = word;
+    record = phase_record();
+    channel_record(record.samples, make_level(0, 0, 1), coef, edges);
+    if (edges.size() != 1) begin
+      fail($sformatf("bench: the phase record gives %0d edges", edges.size()));
+      return '0;
+    end
+    return edges[0];
+  endfunction
+
+  // send phase_record on every channel, and check each edge's fraction and slope against the
+  // word that software meant, which must differ from the one that a lost write leaves
+  task automatic check_phase_edges(logic [COEF_WORD_BITS-1:0] word,
+                                   logic [COEF_WORD_BITS-1:0] lost_word, string name);
+    logic [63:0] want;
+    logic [63:0] lost;
+    logic [63:0] got;
+    want = phase_edge(word);
+    lost = phase_edge(lost_word);
+    $display("bench: %s: expecting fraction %0d slope %0d, the other word gives %0d and %0d", name,
+             want[REC_FRAC_LSB +: FRAC_BITS], $signed(want[REC_SLOPE_LSB +: SLOPE_BITS]),
+             lost[REC_FRAC_LSB +: FRAC_BITS], $signed(lost[REC_SLOPE_LSB +: SLOPE_BITS]));
+    if (want[REC_FRAC_LSB +: FRAC_BITS] === lost[REC_FRAC_LSB +: FRAC_BITS] &&
+        want[REC_SLOPE_LSB +: SLOPE_BITS] === lost[REC_SLOPE_LSB +: SLOPE_BITS]) begin
+      fail($sformatf("bench: %s: both words give the same edge", name));
+    end
+
+    // send and collect
+    watched_record.delete();
+    watched_cycle.delete();
+    record_watch = 1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      add(c, phase_record());
+    end
+    wait_drained();
+    record_watch = 0;
+
+    // compare
+    if (watched_record.size() != CHANNELS) begin
+      fail($sformatf("%s: %0d edges for %0d channels", name, watched_record.size(), CHANNELS));
+    end
+    foreach (watched_record[i]) begin
+      got = watched_record[i];
+      if (got[REC_FRAC_LSB +: FRAC_BITS] !== want[REC_FRAC_LSB +: FRAC_BITS] ||
+          got[REC_SLOPE_LSB +: SLOPE_BITS] !== want[REC_SLOPE_LSB +: SLOPE_BITS]) begin
+        fail($sformatf("%s: channel %0d edge has fraction %0d slope %0d, expected %0d and %0d",
+                       name, got[59:58], got[REC_FRAC_LSB +: FRAC_BITS],
+                       $signed(got[REC_SLOPE_LSB +: SLOPE_BITS]), want[REC_FRAC_LSB +: FRAC_BITS],
+                       $signed(want[REC_SLOPE_LSB +: SLOPE_BITS])));
+      end
+    end
+  endtask
+
+  function automatic logic [DESKEW_BITS-1:0] case_delay(int channel);
+    return DESKEW_BITS'((5 * channel + 2) * 4096 + 300 * channel);
+  endfunction
+
+  task automatic write_delays();
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_deskew(c, case_delay(c));
+    end
+  endtask
+
+  function automatic void level_records(level_t setting, dipper_random words);
+    for (int n = 0; n < 2; n++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        add(c, random_record(8, int'($signed(setting.level)), 4, words));
+      end
+    end
+  endfunction
+
+  // check LEVEL, DESKEW and the edge count of every channel against what software wrote
+  task automatic check_intended(level_t setting, string name);
+    logic [63:0] edges [$];
+    int count;
+    for (int c = 0; c < CHANNELS; c++) begin
+      count = 0;
+      for (int n = 0; n < plan[c].size(); n++) begin
+        channel_record(plan[c][n].samples, setting, lane_coef[c][0], edges);
+        count += edges.size();
+      end
+      expect_reg(channel_address(c, CH_LEVEL), '1, level_to_reg(setting), {name, ", LEVEL"});
+      expect_reg(REG_DESKEW0 + 16'(c), '1, {4'd0, case_delay(c)}, {name, ", DESKEW"});
+      expect_reg(channel_address(c, CH_EDGE_COUNT), '1, 32'(count), {name, ", EDGE_COUNT"});
+    end
+  endtask
+
+  // Every core reset sets STATUS bit 6 until a write of 1 clears it. Software clears it before a
+  // configuration sequence and repeats the sequence when it reads 1 afterwards: here a word
+  // staged across a reset, a COEF_WRITE in the core when the reset comes, and LEVEL and DESKEW
+  // ahead of a CONTROL written after a reset or held through one.
+  task automatic test_reset_seen();
+    dipper_random words;
+    logic [COEF_WORD_BITS-1:0] word;
+    logic [31:0] coef_write;
+    logic [31:0] data;
+    level_t setting;
+    int reads;
+    bit again;
+    words = new(longint'(seed) + 3000);
+    coef_write = {21'd0, 3'b111, 2'd0, 6'(REWRITE_PHASE)};
+
+    // power up, wait for the reports
+    power_up();
+    reads = 0;
+    do begin
+      reg_read(REG_STATUS, data);
+      reads++;
+      if (reads > 20) begin
+        fatal($sformatf("STATUS still reads %h after power-up", data));
+      end
+    end while (data[4:1] !== 4'hF);
+    if (data !== status_value()) begin
+      fail($sformatf("STATUS reads %h after power-up, expected %h", data, status_value()));
+    end
+    clear_reset_seen("STATUS with bit 6 cleared after power-up");
+    load_coefficients();
+
+    // stage parts 0 to 5
+    word = moved_word(REWRITE_PHASE, words);
+    $display("bench: staging parts 0 to 5 of a new word for phase %0d", REWRITE_PHASE);
+    for (int i = 0; i < 6; i++) begin
+      reg_write(broadcast_address(CH_COEF_DATA0 + 8'(i)), word[32*i +: 32]);
+    end
+
+    // reset between two accesses
+    $display("bench: core reset of %0d cycles between two accesses at cycle %0d",
+             SHORT_RESET_CYCLES, cycle);
+    core_reset(SHORT_RESET_CYCLES);
+    expect_status("STATUS after a core reset between accesses");
+
+    // finish the word, write it
+    for (int i = 6; i < 8; i++) begin
+      reg_write(broadcast_address(CH_COEF_DATA0 + 8'(i)), word[32*i +: 32]);
+    end
+    reg_write(broadcast_address(CH_COEF_WRITE), coef_write);
+
+    // recover
+    reset_reported("the staged word", again);
+    if (again) begin
+      clear_reset_seen("STATUS with bit 6 cleared before the word is staged again");
+      stage_word(word);
+      reg_write(broadcast_address(CH_COEF_WRITE), coef_write);
+      expect_status("STATUS after the word is written again");
+    end
+
+    // start, check phase 10
+    reg_write(broadcast_address(CH_LEVEL), level_to_reg(make_level(0, 0, 1)));
+    delays_from(0);
+    start(4'hF, no_discards);
+    check_phase_edges(word, {word[255:192], 192'd0}, "word staged across a core reset");
+
+    // reset under a COEF_WRITE
+    restart_block("reset_seen, COEF_WRITE across a core reset");
+    clear_reset_seen("STATUS with bit 6 cleared before the COEF_WRITE");
+    word = moved_word(REWRITE_PHASE, words);
+    stage_word(word);
+    $display("bench: core reset under a COEF_WRITE of phase %0d at cycle %0d", REWRITE_PHASE,
+             cycle);
+
+    // Two reg_clk cycles after the request the core has taken it and is sending it over the
+    // links, about 15 core cycles before the partitions answer.
+    reg_raise(1, broadcast_address(CH_COEF_WRITE), coef_write);
+    repeat (2) @(negedge reg_clk);
+    if (reg_ack !== 1'b0) begin
+      fail("bench: the COEF_WRITE was acknowledged before the core reset");
+    end
+    core_reset(SHORT_RESET_CYCLES);
+    reg_wait_ack(data);
+    reg_drop();
+    reg_effect(1, broadcast_address(CH_COEF_WRITE), coef_write);
+    expect_status("STATUS after a COEF_WRITE across a core reset");
+
+    // check the cleared staging
+    reg_write(broadcast_address(CH_LEVEL), level_to_reg(make_level(0, 0, 1)));
+    delays_from(0);
+    start(4'hF, no_discards);
+    check_phase_edges('0, word, "COEF_WRITE carried out after the reset");
+
+    // Recover after a core reset that stops the block, since a word is loaded before CONTROL
+    // or while no channel has its level enabled.
+    restart_block("reset_seen, loading the word again");
+    reset_reported("the COEF_WRITE", again);
+    if (again) begin
+      clear_reset_seen("STATUS with bit 6 cleared before the COEF_WRITE is repeated");
+      stage_word(word);
+      reg_write(broadcast_address(CH_COEF_WRITE), coef_write);
+      expect_status("STATUS after the COEF_WRITE is repeated");
+    end
+    reg_write(broadcast_address(CH_LEVEL), level_to_reg(make_level(0, 0, 1)));
+    delays_from(0);
+    start(4'hF, no_discards);
+    check_phase_edges(word, '0, "COEF_WRITE repeated");
+
+    // reset before CONTROL
+    restart_block("reset_seen, LEVEL and DESKEW before a core reset");
+    clear_reset_seen("STATUS with bit 6 cleared before LEVEL and DESKEW");
+    setting = make_level(12, 2, 1);
+    reg_write(broadcast_address(CH_LEVEL), level_to_reg(setting));
+    write_delays();
+    $display("bench: core reset between DESKEW3 and CONTROL at cycle %0d", cycle);
+    core_reset(SHORT_RESET_CYCLES);
+    start(4'hF, no_discards);
+    delays_from(0);
+    expect_status("STATUS after CONTROL behind a core reset");
+
+    // refuse a second CONTROL, clear bit 5
+    reg_write(REG_CONTROL, 32'h0000_000F);
+    expect_status("STATUS after a refused start");
+    reg_write(REG_STATUS, 32'h0000_0020);
+    expect_status("STATUS after writing bit 5 alone");
+
+    // Recover. CONTROL opened set 0 with the delays that the reset had cleared, and a second
+    // CONTROL is refused, so the delays written again apply from set 1 on.
+    reset_reported("LEVEL, DESKEW and CONTROL", again);
+    if (again) begin
+      clear_reset_seen("STATUS with bit 6 cleared before LEVEL and DESKEW are repeated");
+      write_delays();
+      reg_write(broadcast_address(CH_LEVEL), level_to_reg(setting));
+      delays_from(1);
+      expect_status("STATUS after LEVEL and DESKEW are repeated");
+    end
+    level_records(setting, words);
+    wait_drained();
+    check_intended(setting, "LEVEL and DESKEW repeated");
+    check_quiet_registers();
+
+    // reset under a CONTROL write
+    restart_block("reset_seen, CONTROL across a core reset");
+    clear_reset_seen("STATUS with bit 6 cleared before the CONTROL write");
+
+    // restore phase 10 for later tests
+    broadcast_word(REWRITE_PHASE, loaded_word[REWRITE_PHASE], 3'b111);
+
+    // LEVEL and DESKEW, then CONTROL
+    setting = make_level(-14, 3, 1);
+    reg_write(broadcast_address(CH_LEVEL), level_to_reg(setting));
+    write_delays();
+    $display("bench: core reset with a CONTROL write pending at cycle %0d", cycle);
+    reg_raise(1, REG_CONTROL, 32'h0000_000F);
+    #1;
+    core_reset(SHORT_RESET_CYCLES);
+
+    // The reset closed the model's gates, so arm them again before the core carries out the
+    // held write.
+    arm_control(32'h0000_000F);
+    reg_wait_ack(data);
+    reg_drop();
+    reg_effect(1, REG_CONTROL, 32'h0000_000F);
+    delays_from(0);
+    expect_status("STATUS after a CONTROL write across a core reset");
+    expect_reg(REG_CONTROL, '1, control_reg, "CONTROL carried out after the reset");
+
+    // recover, delays from set 1
+    reset_reported("LEVEL, DESKEW and a CONTROL held through the reset", again);
+    if (again) begin
+      clear_reset_seen("STATUS with bit 6 cleared after the held CONTROL");
+      write_delays();
+      reg_write(broadcast_address(CH_LEVEL), level_to_reg(setting));
+      delays_from(1);
+      expect_status("STATUS after LEVEL and DESKEW follow the held CONTROL");
+    end
+    level_records(setting, words);
+    wait_drained();
+    check_intended(setting, "LEVEL and DESKEW after the held CONTROL");
+
+    // register-port reset alone
+    reg_reset_cycle(REG_STATUS, data);
+    if ((data & STATUS_MASK) !== status_value()) begin
+      fail($sformatf("STATUS after a register-port reset alone reads %h, expected %h", data,
+                     status_value()));
+    end
     check_quiet_registers();
   endtask
 
@@ -1810,14 +2187,14 @@ module dipper_siel_tb;
 
     steady_records(12, 0);
     start(4'hF, no_discards);
-    expect_reg(REG_STATUS, 32'h3F, status_value(), "STATUS running");
+    expect_reg(REG_STATUS, STATUS_MASK, status_value(), "STATUS running");
 
     // CONTROL while running is refused
     reg_write(REG_CONTROL, 32'h0000_0001);
-    expect_reg(REG_STATUS, 32'h3F, status_value(), "STATUS after a refused start");
+    expect_reg(REG_STATUS, STATUS_MASK, status_value(), "STATUS after a refused start");
     expect_reg(REG_CONTROL, '1, control_reg, "CONTROL after a refused start");
     reg_write(REG_STATUS, 32'h0000_0020);
-    expect_reg(REG_STATUS, 32'h3F, status_value(), "STATUS after clearing");
+    expect_reg(REG_STATUS, STATUS_MASK, status_value(), "STATUS after clearing");
 
     // rewrite the loaded coefficients under traffic
     for (int p = 0; p < PHASES; p += 9) begin
@@ -2007,7 +2384,12 @@ module dipper_siel_tb;
         "random": test_random(4'hF);
         "partial": test_random(4'b1011);
         "queue": test_queue();
-        "core_reset": test_core_reset();
+        // the run list's core_reset entry takes the STATUS bit 6 cases too
+        "core_reset": begin
+          test_core_reset();
+          test_reset_seen();
+        end
+        "reset_seen": test_reset_seen();
         "reg_reset": test_reg_reset();
         "boundaries": test_boundaries();
         "writes": test_writes();
