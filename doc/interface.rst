@@ -95,7 +95,7 @@ The register port is a four-phase handshake on ``reg_clk``. Inputs are sampled o
 edge of ``reg_clk`` and outputs change on it.
 
 1. You set ``reg_addr``, ``reg_we`` and ``reg_wdata``, then raise ``reg_req``. They must stay
-   stable while ``reg_req`` is high.
+   stable while ``reg_req`` is high. A read ignores ``reg_wdata``, whatever its value.
 2. The block raises ``reg_ack`` once the access is done. For a read, ``reg_rdata`` is valid
    while ``reg_ack`` is high.
 3. You lower ``reg_req``, and the block then lowers ``reg_ack``.

@@ -1726,7 +1726,8 @@ module dipper_siel_tb;
   // Every core reset sets STATUS bit 6 until a write of 1 clears it. Software clears it before a
   // configuration sequence and repeats the sequence when it reads 1 afterwards: here a word
   // staged across a reset, a COEF_WRITE in the core when the reset comes, and LEVEL and DESKEW
-  // ahead of a CONTROL written after a reset or held through one.
+  // ahead of a CONTROL written after a reset or held through one. Bits 5 and 6 must also survive
+  // a read with 1s on the write data and a core reset right after the write that clears bit 6.
   task automatic test_reset_seen();
     dipper_random words;
     logic [COEF_WORD_BITS-1:0] word;
@@ -1752,6 +1753,14 @@ module dipper_siel_tb;
       fail($sformatf("STATUS reads %h after power-up, expected %h", data, status_value()));
     end
     clear_reset_seen("STATUS with bit 6 cleared after power-up");
+
+    // Make the clearing write the last access before a core reset. The core keeps the last
+    // access's address and data through the reset, and bit 6 must not take them for a new write.
+    $display("bench: core reset right after the write that clears bit 6 at cycle %0d", cycle);
+    reg_write(REG_STATUS, 32'h0000_0040);
+    core_reset(SHORT_RESET_CYCLES);
+    expect_status("STATUS after a core reset behind the write that clears bit 6");
+    clear_reset_seen("STATUS with bit 6 cleared before the coefficients are loaded");
     load_coefficients();
 
     // stage parts 0 to 5
@@ -1842,9 +1851,23 @@ module dipper_siel_tb;
     delays_from(0);
     expect_status("STATUS after CONTROL behind a core reset");
 
-    // refuse a second CONTROL, clear bit 5
+    // refuse a second CONTROL
     reg_write(REG_CONTROL, 32'h0000_000F);
     expect_status("STATUS after a refused start");
+
+    // Read STATUS with 1s on the write data, which a read ignores, so bits 5 and 6 stay set.
+    if (!(refused && reset_seen)) begin
+      fail("bench: STATUS bits 5 and 6 are not both set before the read with 1s");
+    end
+    $display("bench: reading STATUS with 1s on the write data at cycle %0d", cycle);
+    reg_access(0, REG_STATUS, '1, data);
+    if ((data & STATUS_MASK) !== status_value()) begin
+      fail($sformatf("STATUS read with 1s on the write data reads %h, expected %h", data,
+                     status_value()));
+    end
+    expect_status("STATUS after a read with 1s on the write data");
+
+    // clear bit 5 alone
     reg_write(REG_STATUS, 32'h0000_0020);
     expect_status("STATUS after writing bit 5 alone");
 
