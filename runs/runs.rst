@@ -74,6 +74,12 @@ signoff, clean clone
 release 1.1 ECO, top whole   b18b761      GDS             +6.9      0          +3.7 ps   0           0 in 542 of  sign-off's figures;
 sign-off in make signoff,                                                                            2,709        SIGNOFF PASS,
 clean clone                                                                                          windows      frozen: 505 added
+release 1.2 ECO, top flow    9102d99      GDS             +2.3      0          +4.3 ps   0           0 (536 at    flow's figures;
+figures, make signoff,                                                                               the notch)   52,900 cells,
+clean clone                                                                                                       SLVT 25.9%
+release 1.2, partition       9102d99      GDS             +15.4     0          +6.9 ps   0           0 in 80 of   SIGNOFF PASS, 29
+whole sign-off in make                                                                               400 windows  checks
+signoff, clean clone
 ===========================  ===========  ==============  ========  =========  ========  ==========  ===========  ====================
 
 Records
@@ -95,6 +101,8 @@ Records
   close both levels, and the later whole runs.
 * ``release_1_1.rst``: the layout revision and spare cells as an ECO on release 1.0, with the
   patch, the rebuild of release 1.0, both levels' sign-off and a before-and-after table.
+* ``release_1_2.rst``: ``STATUS`` bit 6 and layout revision 2 as an ECO on release 1.1's routed
+  top, with the checks of the change and its ``make signoff`` run.
 * ``final_closure.rst``: the reproducible GDS, the port registers' clock leaf, flat timing
   against sign-off's reference, the router's notch markers, the top's equivalence proof, and
   both levels' whole runs on the final layout, with sign-off's port skew.
