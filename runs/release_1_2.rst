@@ -109,8 +109,36 @@ files are top DEF ``5b82b587...``, top GDS ``5a5af0a0...`` and the partition GDS
     cells 52900
     slvt_pct 25.9
 
-The partition's whole run gave SIGNOFF PASS with 29 checks in 21 minutes 9 seconds. The top's
-whole run had not finished when this record was written.
+The partition's whole run gave SIGNOFF PASS with 29 checks in 21 minutes 9 seconds, and the
+top's gave SIGNOFF PASS with 30 checks in 201 minutes 36 seconds. Lines of the top's run::
+
+    PASS  frozen       7 of 7 items passed, 194 s
+            note: clock_tree: frozen.except allows 1 changes
+    PASS  equiv        6 of 6 items passed, 231 s
+    PASS  mutants      2 of 2 items passed, 1873 s
+            note: survivor 91 (control): rtl/dipper_config.sv:48: 'cmd_valid && cmd_write' stuck at 1, in the logic of u_config.status_write
+    PASS  slack        42 of 42 items passed, 2070 s
+    PASS  clocks       16 of 16 items passed, 12082 s
+    SIGNOFF PASS dipper_siel: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+=============================  ====================  ====================
+Figure (top, sign-off)         Release 1.1           Release 1.2
+=============================  ====================  ====================
+Setup slack, SS                +6.9 ps               +7.0 ps
+Hold slack, FF                 +3.7 ps               +3.7 ps
+Port-register skew, SS         18.4 ps               18.4 ps
+Synthesized cells              38,692                38,953
+Placed cells                   52,884                52,900
+Power, TT                      385.18 mW             385.18 mW
+IR drop, worst rail            2.04%                 2.04%
+=============================  ====================  ====================
+
+The worst setup path at SS runs from ``u_reg_bridge.cmd_addr[3]`` to ``u_config.cmd_rdata[2]``,
+through the decode that both patches hang on the command registers. The own checks of the same
+run passed: the scan and reset simulations of both routed netlists (the top's reset run reads
+``STATUS`` 0x5e and ``INFO`` 0x243), flat timing (+2.3 ps at SS, +4.3 ps hold at FF), the flow
+check, the floorplan check, the port skew (19.4, 12.6 and 9.8 ps at SS, TT and FF), the unit
+tests, both equivalence proofs, and the hand-off views with their read-back.
 
 On 35cc556 the top's lock, design, bench, coverage and mutant checks passed
 (``signoff run signoff/dipper_siel.toml --only lock,design,bench,coverage,mutants -j 3``):
@@ -127,7 +155,7 @@ What failed or went unchecked
   in the top's scan exclusions and in ``frozen``'s exceptions, and scan shift does not reach it.
 * No spare cell is used by this ECO. The register port's spare clusters lie about 100 um from
   the read register, so the flag and its gates are new cells beside it.
-* The top's setup margin is small: +2.3 ps at SS in the flow after the timing round.
+* The top's setup margin is small: +7.0 ps at SS at sign-off, +2.3 ps in the flow's reading.
 * The top's ``signoff run --release`` was not run on release 1.2.
 * The router still reports the 536 markers at the notch pins (``signoff/pending``, ``tool:``
   reason), in both stages of this ECO.

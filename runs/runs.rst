@@ -80,6 +80,10 @@ clean clone                                                                     
 release 1.2, partition       9102d99      GDS             +15.4     0          +6.9 ps   0           0 in 80 of   SIGNOFF PASS, 29
 whole sign-off in make                                                                               400 windows  checks
 signoff, clean clone
+release 1.2 ECO, top whole   9102d99      GDS             +7.0      0          +3.7 ps   0           0 in 542 of  sign-off's figures;
+sign-off in make signoff,                                                                            2,709        SIGNOFF PASS, 30
+clean clone                                                                                          windows      checks, frozen: 16
+                                                                                                                  added
 ===========================  ===========  ==============  ========  =========  ========  ==========  ===========  ====================
 
 Records

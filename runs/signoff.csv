@@ -22,7 +22,7 @@ dipper_siel,bench_sparse_drain_cycles,75
 dipper_siel,bench_sparse_throughput_pct,100
 dipper_siel,bench_stall_beats,6691
 dipper_siel,bench_throughput_pct,100
-dipper_siel,cell_area_um2,7844.3
+dipper_siel,cell_area_um2,7845.92
 dipper_siel,core_area_um2,265119
 dipper_siel,die_area_um2,267390
 dipper_siel,excepted_endpoints,364
@@ -30,8 +30,8 @@ dipper_siel,exceptions,8
 dipper_siel,hold_slack_ns,0.003719
 dipper_siel,max_delays_ns,0.714
 dipper_siel,period_ns,0.714
-dipper_siel,power_mw,385.181
-dipper_siel,setup_slack_ns,0.00686
-dipper_siel,synth_cells,38692
-dipper_siel,timed_endpoints,35530
-dipper_siel,wire_length_um,516214
+dipper_siel,power_mw,385.184
+dipper_siel,setup_slack_ns,0.00704
+dipper_siel,synth_cells,38953
+dipper_siel,timed_endpoints,35532
+dipper_siel,wire_length_um,516423
