@@ -1,4 +1,4 @@
-# Patch cell helpers
+# Patch cell procedures
 
 # new cells of a patch are LVT
 set patch_vt L
