@@ -1,4 +1,4 @@
-# ECO round helpers
+# ECO round procedures
 
 # Open the database that an ECO starts from, by path, with the level's constraints.
 proc load_start {path} {
