@@ -288,8 +288,9 @@ The 89 flops of ``reg_clk`` sit in chain 16 between two lockup latches (DLLx1),
 ``scan_lockup_16_1`` and ``scan_lockup_16_2``, at places 48 and 138 of the flow's list of
 chain 16. Each latch is clocked by the flop before it and is open while that clock is low, so
 both ports of chain 16 stay on ``clk``. Note that ``clk`` and ``reg_clk`` must therefore come
-from the same shift clock. The first stages of the four clock-domain synchronizers and the
-four flops of the reset synchronizers are in no chain.
+from the same shift clock. The first stages of the four clock-domain synchronizers, the
+four flops of the reset synchronizers and the ``STATUS`` bit 6 flag
+(``u_config.core_reset_seen``, a plain flop beside ``u_config``) are in no chain.
 
 Ports
 -----

@@ -281,7 +281,9 @@ Register request and core reset        A request that the core has not acknowled
                                        the core leaves reset and every partition has reported, on the
                                        state that the reset left (a ``COEF_WRITE`` writes the cleared
                                        staging, and a ``CONTROL`` write starts the block with
-                                       ``LEVEL`` and ``DESKEW`` cleared). STATUS bit 6 then reads 1.
+                                       ``LEVEL`` and ``DESKEW`` cleared). STATUS bit 6 then reads 1,
+                                       unless the request is a ``STATUS`` write with bit 6 set,
+                                       which clears it.
                                        A request that the core has acknowledged keeps ``reg_ack`` and
                                        ``reg_rdata`` until ``reg_req`` falls.
 Register request in the first cycle    Accepted once every partition has reported its reset done.

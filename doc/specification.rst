@@ -404,7 +404,9 @@ Core (``rst_n``)               Clears every core register of the top and the par
                                low and no register request is accepted.
 Core, with a register access   A request that the core has not acknowledged is carried out after
                                the core leaves reset and all four partitions have reported, on
-                               the state that the reset left, and ``STATUS`` bit 6 then reads 1.
+                               the state that the reset left, and ``STATUS`` bit 6 then reads 1,
+                               unless the request is a ``STATUS`` write with bit 6 set, which
+                               clears it.
                                A request that it has acknowledged keeps its acknowledge and read
                                data through the reset until ``reg_req`` falls.
 Register port (``reg_rst_n``)  Clears the register side alone. ``reg_ack`` falls and a handshake
