@@ -427,7 +427,7 @@ unit-%: tests/unit/%.f
 # Sign-off checks of the function, flow results, and continuous integration
 # ---------------------------------------------------------------------------
 
-.PHONY: ci bench mutants equiv-top check-flow test-check-flow
+.PHONY: ci bench mutants equiv-top check-flow test-check-flow check-notch test-check-notch
 
 SIGNOFF_CORES ?= 4
 
@@ -457,13 +457,41 @@ test-check-flow:
 	! python3 scripts/check_flow.py dipper_siel tests/cases/flow_bad_notch --stage final --pending /dev/null
 	@echo "flow check refused tests/cases/flow_bad, flow_bad_final and flow_bad_notch as it should"
 
+# OpenROAD's own checker along the top's notch, where the router marks every pin against the
+# die's outside (signoff/pending, row dipper_siel_final_notch_port_markers). The strips must
+# hold the 268 record pins of the two notch edges and no marker.
+NOTCH := $(BUILD)/notch
+TOP_NOTCH_PINS := 268
+check-notch: $(TOP)/final.def $(VIEWS)/dipper_channel.lef flow/notch_drc.tcl
+	mkdir -p $(NOTCH)
+	NOTCH_DEF=$(TOP)/final.def NOTCH_LEF=$(VIEWS)/dipper_channel.lef NOTCH_MACROS=$(MACRO_LIST) \
+	    NOTCH_OUT=$(NOTCH)/top NOTCH_PINS=$(TOP_NOTCH_PINS) \
+	    openroad -no_splash -no_init -threads 4 -exit flow/notch_drc.tcl 2>&1 | tee $(NOTCH)/top.log
+	grep -q "^notch_drc: PASS" $(NOTCH)/top.log
+
+# The notch check on two small layouts: it must pass the pins on the notch edges alone, and
+# fail on a short beside them and on a pin count that the layout does not hold.
+test-check-notch: flow/notch_drc.tcl tests/cases/notch_case/notch_case.py
+	mkdir -p $(NOTCH)/cases
+	python3 tests/cases/notch_case/notch_case.py $(NOTCH)/cases
+	NOTCH_DEF=$(NOTCH)/cases/good.def NOTCH_OUT=$(NOTCH)/cases/good NOTCH_PINS=4 \
+	    openroad -no_splash -no_init -threads 1 -exit flow/notch_drc.tcl 2>&1 | tee $(NOTCH)/cases/good.log
+	grep -q "^notch_drc: PASS, 0 markers along 2 notch edges with 4 pins" $(NOTCH)/cases/good.log
+	! NOTCH_DEF=$(NOTCH)/cases/bad.def NOTCH_OUT=$(NOTCH)/cases/bad NOTCH_PINS=4 \
+	    openroad -no_splash -no_init -threads 1 -exit flow/notch_drc.tcl > $(NOTCH)/cases/bad.log 2>&1
+	grep -q "notch_drc: FAIL, 1 markers along the notch" $(NOTCH)/cases/bad.log
+	! NOTCH_DEF=$(NOTCH)/cases/good.def NOTCH_OUT=$(NOTCH)/cases/count NOTCH_PINS=5 \
+	    openroad -no_splash -no_init -threads 1 -exit flow/notch_drc.tcl > $(NOTCH)/cases/count.log 2>&1
+	grep -q "notch_drc: 4 pins touch the notch edges, 5 expected" $(NOTCH)/cases/count.log
+	@echo "notch check passed the good layout and refused the short and the wrong pin count as it should"
+
 # A stage's DEF is written together with its database.
 %.def: %.odb ;
 
 # Everything that CI runs, the README's test command. Three jobs run side by side: the
 # sign-off function checks at four cores each and the layout at eight threads.
 CI_JOBS ?= 3
-CI_PARTS := bench unit-tests test-check-flow test-check-flat flow-ci-top check-flow equivalence-channel \
+CI_PARTS := bench unit-tests test-check-flow test-check-notch test-check-flat flow-ci-top check-flow equivalence-channel \
             equiv-top equivalence-top test-equivalence-top netlist-ci flat-timing port-skew test-port-skew \
             mutants
 
