@@ -28,3 +28,18 @@ equivalence = mkdir -p $(3) && tools/equivalence.sh --top $(1) --odb $(2) --work
 
 # $(call simulate,FILE_LIST,TOP,SEED,LOG)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) 2>&1 | tee $(4)
+
+# The notch check of flow/notch_drc.tcl run in laypnr on the small good layout, whose pins end
+# on the notch edges with nothing beyond them. laypnr's checker reads the notch as an
+# obstruction and marks each of the four pins with a short and an end-of-line spacing against
+# it, as it marks the 268 notch pins of the top (536 markers). OpenROAD's checker passes the
+# same layout (test-check-notch).
+.PHONY: test-notch-router
+test-notch-router: test-check-notch
+	! NOTCH_DEF=$(NOTCH)/cases/good.def NOTCH_OUT=$(NOTCH)/cases/router NOTCH_PINS=4 \
+	    laypnr -no_splash -threads 1 -exit flow/notch_drc.tcl > $(NOTCH)/cases/router.log 2>&1
+	grep -q "notch_drc: FAIL, 8 markers along the notch" $(NOTCH)/cases/router.log
+	test "$$(cat $(NOTCH)/cases/router/notch_drc_*.rpt | grep -c '^violation type: Short$$')" = 4
+	test "$$(cat $(NOTCH)/cases/router/notch_drc_*.rpt | grep -c '^violation type: Lef58SpacingEndOfLine$$')" = 4
+	test "$$(cat $(NOTCH)/cases/router/notch_drc_*.rpt | grep -c 'obstruction:')" = 8
+	@echo "laypnr's checker marked each notch pin of the small layout with a short and an end-of-line spacing"
