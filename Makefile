@@ -491,7 +491,7 @@ test-check-notch: flow/notch_drc.tcl tests/cases/notch_case/notch_case.py
 # Everything that CI runs, the README's test command. Three jobs run side by side: the
 # sign-off function checks at four cores each and the layout at eight threads.
 CI_JOBS ?= 3
-CI_PARTS := bench unit-tests test-check-flow test-check-notch test-check-flat flow-ci-top check-flow equivalence-channel \
+CI_PARTS := bench unit-tests test-check-flow test-check-notch test-notch-router test-check-flat flow-ci-top check-flow equivalence-channel \
             equiv-top equivalence-top test-equivalence-top netlist-ci flat-timing port-skew test-port-skew \
             mutants
 
