@@ -427,7 +427,7 @@ unit-%: tests/unit/%.f
 # Sign-off checks of the function, flow results, and continuous integration
 # ---------------------------------------------------------------------------
 
-.PHONY: ci bench mutants equiv-top check-flow test-check-flow check-notch test-check-notch
+.PHONY: ci bench mutants equiv-top check-flow test-check-flow check-notch test-check-notch probe-drc-channel probe-drc-notch
 
 SIGNOFF_CORES ?= 4
 
@@ -484,6 +484,22 @@ test-check-notch: flow/notch_drc.tcl tests/cases/notch_case/notch_case.py
 	    openroad -no_splash -no_init -threads 1 -exit flow/notch_drc.tcl > $(NOTCH)/cases/count.log 2>&1
 	grep -q "notch_drc: 4 pins touch the notch edges, 5 expected" $(NOTCH)/cases/count.log
 	@echo "notch check passed the good layout and refused the short and the wrong pin count as it should"
+
+# Probes, which pass or fail on nothing: OpenROAD's checker on the whole routed partition (about
+# 4 minutes and 22 GB), and the kit flow's KLayout deck on a clip around the first marker of each
+# rule and layer, of the partition and of the notch check's strips.
+probe-drc-channel: $(CHANNEL)/final.def $(CHANNEL)/final.gds flow/openroad_drc.tcl flow/deck_clip.py
+	mkdir -p $(NOTCH)/channel
+	DRC_DEF=$(CHANNEL)/final.def DRC_MACROS=$(MACRO_LIST) DRC_REPORT=$(NOTCH)/channel/openroad_drc.rpt \
+	    openroad -no_splash -no_init -threads 4 -exit flow/openroad_drc.tcl 2>&1 | tee $(NOTCH)/channel/openroad_drc.log
+	python3 flow/deck_clip.py $(CHANNEL)/final.gds $(NOTCH)/channel/openroad_drc.rpt $(NOTCH)/channel/clips \
+	    2>&1 | tee $(NOTCH)/channel/deck_clip.log
+
+probe-drc-notch: $(TOP)/final.gds flow/deck_clip.py
+	test -s $(NOTCH)/top/notch_drc_summary.txt
+	cat $(NOTCH)/top/notch_drc_*.rpt > $(NOTCH)/top/notch_drc_all.rpt
+	python3 flow/deck_clip.py $(TOP)/final.gds $(NOTCH)/top/notch_drc_all.rpt $(NOTCH)/top/clips \
+	    2>&1 | tee $(NOTCH)/top/deck_clip.log
 
 # A stage's DEF is written together with its database.
 %.def: %.odb ;
