@@ -107,6 +107,9 @@ Records
   patch, the rebuild of release 1.0, both levels' sign-off and a before-and-after table.
 * ``release_1_2.rst``: ``STATUS`` bit 6 and layout revision 2 as an ECO on release 1.1's routed
   top, with the checks of the change and its ``make signoff`` run.
+* ``notch_check.rst``: the router's notch markers tried again with OpenROAD's checker, on a
+  small L-shaped layout and on release 1.2's top, and OpenROAD's checker on the whole partition
+  against the kit's KLayout deck.
 * ``final_closure.rst``: the reproducible GDS, the port registers' clock leaf, flat timing
   against sign-off's reference, the router's notch markers, the top's equivalence proof, and
   both levels' whole runs on the final layout, with sign-off's port skew.
