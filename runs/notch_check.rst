@@ -65,8 +65,8 @@ The partition under OpenROAD's checker
 
 To see whether OpenROAD's checker and the deck agree elsewhere, ``make probe-drc-channel`` ran
 it on the whole routed partition (the whole target with the clips took 14 min 48 s; an earlier
-run of the same checker commands from a scratch script took 3 min 29 s at a peak of 21.7 GB). The router's checker
-gives 0 markers there; OpenROAD's gives 540:
+run of the same checker commands from a scratch script took 3 min 29 s at a peak of 21.7
+GB). The router's checker gives 0 markers there; OpenROAD's gives 540:
 
 =====================  =====================================
 Rule                   Markers by layer
