@@ -145,6 +145,32 @@ On 35cc556 the top's lock, design, bench, coverage and mutant checks passed
 bench 7 of 7, lines 99.5% and branches 99.3%, mutants 26 of 30 and 20 of 20 in control logic,
 with survivors 0, 22, 26 and 27 (``tests/README.rst``).
 
+Release runs
+------------
+
+The partition's ``signoff run signoff/dipper_channel.toml --release -j 12`` on 2ff98e6 gave
+SIGNOFF PASS with 30 checks and the record compared, in about 18 minutes. The top's
+``signoff run signoff/dipper_siel.toml --release -j 14 --out build/signoff/top-release`` ran on
+a clean clone of 4902424, whose ``make top-final channel-final`` had rebuilt release 1.2's bytes
+(top DEF ``5b82b587...``, top GDS ``5a5af0a0...``, partition GDS ``9a5da43e...``), from 12:49
+to 16:28, 219 minutes. Excerpt of its output:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 384 s
+    PASS  mutants      2 of 2 items passed, 2019 s
+    PASS  slack        42 of 42 items passed, 2201 s
+    PASS  drc          3 of 3 items passed, 2456 s
+            note: the deck ran on 542 of the die's 2709 windows; --seed draws others
+    PASS  routing      6 of 6 items passed, 12502 s
+    PASS  clocks       16 of 16 items passed, 13111 s
+    PASS  record       22 of 22 items passed, 0 s
+    figures: ... power_mw=385.18 period_ns=0.714 setup_slack_ns=0.00704 hold_slack_ns=0.003719 ...
+    SIGNOFF PASS dipper_siel: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its figures equal those of the ``make signoff`` run above: setup +7.0 ps, hold +3.7 ps, power
+385.18 mW. Both levels of release 1.2 have now passed their release runs.
+
 What failed or went unchecked
 -----------------------------
 
@@ -156,6 +182,5 @@ What failed or went unchecked
 * No spare cell is used by this ECO. The register port's spare clusters lie about 100 um from
   the read register, so the flag and its gates are new cells beside it.
 * The top's setup margin is small: +7.0 ps at SS at sign-off, +2.3 ps in the flow's reading.
-* The top's ``signoff run --release`` was not run on release 1.2.
 * The router still reports the 536 markers at the notch pins (``signoff/pending``, ``tool:``
   reason), in both stages of this ECO.
